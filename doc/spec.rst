@@ -1,0 +1,313 @@
+Inanga-HDN specification
+========================
+
+Inanga-HDN filters the raw time-of-flight histograms of one half of a 360 x 240 SPAD array. Every pixel's
+96-bin histogram is replaced by a weighted sum of itself, its eight spatial neighbors and its own filtered
+histogram from the previous frame. The weights depend on how far each neighbor's coarse peak lies from the
+center's, so that edges between objects at different depths stay sharp. After filtering, the block finds
+the two strongest peaks again, refines the strongest to 1/16 bin and sends a depth in millimetres with
+every pixel.
+
+The block is one flat level, ``inanga_hdn``, on ASAP7 with nine ``fakeram7_2048x39`` SRAMs and one clock,
+``core``, at 1.0625 GHz (941.176 ps). What is seen at the ports is specified in the interface document
+(doc/interface.rst). This document is the plan behind it: the sizes and margins, the pipeline, the
+floorplan and the clocking.
+
+Sizes and margins
+-----------------
+
+Throughput
+  One pixel packet takes 33 cycles on the raw stream, so the block filters one histogram every 33 cycles,
+  32.2 M histograms/s. One block serves 180 + 2 columns of 240 lines at up to 16 range gates and 30 fps,
+  182 x 240 x 16 x 30 = 21.0 M/s, so the stream is loaded to 65%.
+
+Line buffer depth
+  One pixel occupies 33 consecutive SRAM words (header and 32 bin words). An SRAM of 2048 words holds
+  62 pixels (2046 words). A line is spread over three SRAMs by column phase, so one row slot holds
+  3 x 62 = 186 pixel places. The phase offset (below) can shift a line by up to two places, which leaves
+  184 pixels, the largest line width. The half array needs 182.
+
+Latency
+  The window of the center pixel completes when the packet at (r + 1, c + 1) arrives. Counting from its
+  header in cycle 0: input register (1), weight computation (2 to 8), SRAM header slot (8), first bin read
+  at the SRAM pins (9), read data (10), lane operand (11), product (12), group sum (13), total with
+  rounding (14). The closing word needs the peak stage's four cycles after the last total (cycle 45), and
+  must follow bin word 31 directly, so the bin words wait three cycles (15 to 17). The first filtered word
+  is in the output register in cycle 18, against a limit of 20 cycles.
+
+Delay lines
+  Raw bin word j is in the input register in cycle j + 2 and must meet the SRAM read data at the lane
+  operand register in cycle j + 11, so both streams pass eight delay stages after their input registers.
+  The SRAM write data must be at the SRAM pins in cycle j + 9, so it is taken from the seventh stage.
+
+Port budgets
+  The raw stream arrives 470 ps after the clock, the prior stream 425 ps. With 28 ps of setup
+  uncertainty, the path from a west pin to its input register has 443 ps (raw) and 488 ps (prior), so the
+  input registers must sit at the west edge with no logic before them. The filtered stream must leave
+  380 ps before the next edge, so clock-to-output and the wire from the output register to the east pin
+  have 533 ps. Both are counted from the mean clock arrival at the registers.
+
+Size
+  The nine SRAMs take 9 x 20.33 x 166.6 = 30,483 um2. The logic was planned at about 50,000 cells
+  (39,500 by unit, see the table in the Floorplan section). The first synthesis sets the real count.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the completing raw header is on the west pins. A register listed at cycle n
+holds its value during cycle n.
+
+===== ==========================================================================================
+cycle stage
+===== ==========================================================================================
+1     input registers (raw, prior); packet decision; the window's taps are known
+2     weight unit: range table lookup and amplitude gating
+3-4   weight unit: sum S of the ten raw weights
+5-7   weight unit: nine exact divisions floor(256 w / S)
+8     weight unit: center weight and rotation onto the lanes; result held
+8     SRAM header slot: write of the incoming header, or header fetches for the next window
+9-40  SRAM bin words 0 to 31 at the SRAM pins
+10    lanes load the window's weights (held from cycle 11)
+11    lane operand register for bin word 0
+12    product register
+13    group sums
+14    total, rounding and saturation
+15-17 output delay
+18    output register, first filtered word on the east pins
+46-49 peak stage after the last total (cycle 45): final ranking, centroid, depth
+50    closing word in the output register
+===== ==========================================================================================
+
+Bin word j follows 0 by j cycles at every stage. The next window's weights are loaded in its own cycle 10,
+which is cycle 43 of this window or later, after this window's last operand (cycle 42). So the last bin
+word of every window is still multiplied by its own weights.
+
+Line buffer
+-----------
+
+The nine SRAMs hold three lines. SRAM (s, p) holds row slot s and column phase p. The row slot advances at
+every line and is not reset at a frame start, because a frame's last line is still read while the next
+frame's first lines are written. It is reset only when the stream restarts.
+
+A pixel at column c of a line in slot s lies in SRAM (s, (c + o_s) mod 3) at address 33 k + i, where
+k = floor((c + o_s) / 3) and i is the word (0 for the header, 1 + j for bin word j). The offset o_s of
+slot s lies between 0 and 2. When a new line enters slot s, its offset advances by W mod 3.
+
+The offset is needed at the end of a line. The window of pixel (r, W − 1) is completed by the packet
+at (r + 2, 0), which is written into the slot that holds line r − 1, the window's top line. The window
+reads columns W − 2 and W − 1 of that line. Without the offset, column 0 of the new line would land in the
+phase of column 0 of line r − 1, which the window reads whenever W is a multiple of 3 plus 1 or 2. With
+the offset it lands in the phase of column W, which is outside the image.
+
+Every SRAM makes one access a cycle, on a fixed schedule that starts 8 cycles after a header reaches the
+west pins. For a window centered on (r, c) and completed by the packet at (r + 1, c + 1):
+
+* the SRAM of the incoming pixel writes its 33 words in cycles 8 to 40; it holds tap (+1, +1), whose
+  operand is taken from the raw delay line through the lane's 2:1 select;
+* each of the other eight reads the 32 bin words of its tap in cycles 9 to 40;
+* an SRAM whose tap is outside the image is not read, and its lane's operand is forced to zero.
+
+For the window of a line's last pixel, completed by (r + 2, 0), the written SRAM holds tap (−1, +1), which
+is outside the image, as shown above.
+
+Header fetch
+~~~~~~~~~~~~
+
+The weights of a window must be computed before its bins are read, so all nine tap headers must be known in
+cycle 1. Three come with the stream: the incoming header (tap (+1, +1)) and the two pixel headers before
+it (taps (+1, −1) and (+1, 0)), which a shift register keeps. The six taps on lines r − 1 and r are
+fetched from the SRAMs in the header slot (cycle 8) of the packet before:
+
+* normally the window moves one column, and only column c + 1 of lines r − 1 and r is new: two fetches,
+  from the SRAMs that read taps (−1, −1) and (0, −1) of the current window;
+* at a line wrap, the next window is centered on (r + 1, 0) and needs columns 0 and 1 of lines r and
+  r + 1: four fetches, from four different SRAMs of two slots that the incoming pixel does not write.
+
+A fetched header is read in cycle 9, at least 25 cycles before the next window's cycle 1. The fetch runs
+from the first packet after a restart on, as if windows were centered on the line before the frame, so
+that the first real window (0, 0) finds its headers.
+
+Borders and frames
+~~~~~~~~~~~~~~~~~~
+
+Each row slot keeps a frame bit and a flush bit for the line that it holds. The frame bit toggles at every
+start of frame, so two lines of the window belong to the same frame exactly when their bits agree. A tap
+outside the image gets raw weight zero and its operand is forced to zero, so that an unread SRAM's output,
+which the SRAM model drives unknown, never reaches the sum.
+
+Weight unit
+-----------
+
+Each tap's 8-bit raw weight is read from the range table of its class, indexed by the absolute difference
+of its peak bin and the center's, capped at 15, and set to zero when the tap's amplitude is below the
+class threshold. The ten raw weights are summed (S, at most 2550). Each non-center tap then needs
+floor(256 w / S), a 9-bit quotient of a 16-bit dividend by a 12-bit divisor. Nine restoring dividers run
+side by side over three cycles, three quotient bits a cycle. The center gets 256 minus the sum of the
+others. Because the normalization is exact, the model and the RTL agree bit for bit.
+
+The crossbar rotates the weights, not the data. The line buffer tells the weight unit which tap every SRAM
+holds in this window, and cycle 8 selects each lane's weight from the nine tap weights. The result waits in
+a holding register until the lanes load it in cycle 10.
+
+The weight unit is about 8,000 cells of the plan. With one lane per SRAM, a 5-tap cross would change only
+this unit (about 3,000 cells), not the accumulate array, so the tap count is no size lever here. We build
+3 x 3.
+
+Lanes and accumulate array
+--------------------------
+
+The array has ten lanes of three 12 x 9 bit multipliers: one lane beside each SRAM and one for the prior
+stream. A lane's operand register takes the SRAM read data, or the raw delay line in the lane whose SRAM is
+being written, or zero. This path, from the SRAM's read data through the 2:1 select to the lane operand
+register, is the one that every run reports (``sram_to_operand_slack``).
+
+A prior that breaks at bin word k (see the interface) must move the temporal weight onto the center from
+word k on. Each lane keeps a center bit with its weight. At the break, the prior lane's weight becomes zero
+and the center lane loads the center weight plus the temporal weight, which the weight unit computes with
+the other weights.
+
+The lane products are summed in three groups of three lanes beside the SRAMs; the prior lane and the group
+sums are added east of the bank. Each output bin is (sum + 128) >> 8. Because the weights add up to 256 and
+counts are at most 4095, the sum is at most 1,048,320, which fits 20 bits, and the rounded result never
+exceeds 4095. The saturation to 12 bits is therefore a width argument, and an assertion in the RTL checks
+that it never has to act.
+
+Peak stage
+----------
+
+The peak stage ranks the filtered bins as they stream out, three per cycle. Bin i can be judged as a local
+maximum once bin i + 1 is known, so every cycle judges the last bin of the previous word and the first two
+of the current one, and the last bin of the histogram is judged in cycle 46. A compare-exchange network
+ranks the new candidates against the two held maxima, ties going to the lower bin. It follows the bitonic
+compare-exchange network of section 5.3 of "The Design of an Instruction Scheduler in a Simultaneous
+Multi-threaded Processor", cut down to the two largest of five. Because held candidates always lie in lower
+bins than new ones, a new candidate displaces a held one only when it is strictly higher.
+
+With each candidate the stage keeps its two neighbors, so the centroid can be formed at the end without a
+second pass. The correction of at most 8/16 bin needs a short signed division (cycles 47 and 48), and the
+depth a 11 x 12 bit product, rounding and a saturating add (cycle 49). The state of the next window starts
+in cycle 47, so the final stages hold their own copy of the result.
+
+Configuration
+-------------
+
+A configuration packet writes the pending bank (596 bits: four 16-entry range tables of 8 bits, four
+12-bit thresholds, the width, the bin width and the range offset) and a valid bit. At each start of frame a
+valid pending bank is copied into the frame bank that the previous frame does not use. Each window carries
+its frame bank's index from the weight unit to the peak stage, so the last line of a frame, whose windows
+complete during the next frame's first line, is filtered and converted with its own settings.
+
+A frame has at least two lines. The bank of frame F is rewritten at the start of frame F + 2, which is at
+least 2W packets after the last window of frame F completed, long after that window has left the peak
+stage. A one-line frame would break this, and is not supported.
+
+The width is taken at the start-of-frame header by the input side (framing, slot offsets, window count).
+Because the window count and the slot offsets depend on the width, a width change needs W + 1 flush
+packets and restarts the stream. The line buffer's schedule for a window is fixed when its completing
+packet arrives, so the last windows of the old stream finish with the old width.
+
+Errors
+------
+
+The exact rules are in the interface document. The design choices behind them: a framing error never
+stalls the pipeline, because every packet's SRAM schedule is fixed at its header and the next header is
+at least 33 cycles later. A cut packet's window is finished with zero counts in every lane from the cut on,
+so that the SRAM reads that the next packet's writes may now disturb never reach the sum. After the error
+the block waits for a start of frame, as after reset, because a lost or extra pixel would shift every later
+window. The start-of-frame tag on the output lets the receiver realign.
+
+Clocks, reset and modes
+-----------------------
+
+The SDC clock ``core`` is on port ``clk``. Mode ``func`` runs it at 941.176 ps. Mode ``shift`` runs it at
+10 ns with ``scan_en`` held at 1.
+
+``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer (behind a wrapper), whose output
+resets every other register synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
+The synchronizer's first stage is the only flip-flop not on a scan chain.
+
+Clock gates (the ASAP7 ICG cell behind a wrapper, test enable on ``scan_en``) gate the configuration
+banks, the weight unit's registers, the lanes and the delay lines. The synchronous reset is ORed into every
+gate's enable whose registers have a reset value, so that reset reaches them with the gate closed. The
+enables of the lane and delay-line gates follow the pipeline's own valid bits, not the input's, so a
+pipeline drains fully before an idle gap.
+
+Every flip-flop but the synchronizer's first stage is on one of eight scan chains, stitched by location
+after the first global placement.
+
+Floorplan
+---------
+
+The block is a rectangle, 1.5 wide to 1 high. Utilization counts standard cells and SRAMs over the core. At
+46% with about 7,000 um2 of cells and 30,483 um2 of SRAM, the core is about 350 x 233 um. The outline is
+fixed from the synthesized scan netlist at RTL freeze.
+
+The SRAMs stand upright (166.6 um tall, 20.33 um wide) along the north edge, in four facing pairs and one
+single. Their pins are all on one long edge, so each pair is one macro and its mirror image, sharing a
+channel of about 14 um on the pin side. Read data leaves on the lower 68 um of each pin edge, and the lanes
+sit there, at the mouth of each channel. The raw input registers, delay lines, configuration and weight
+unit lie west of the bank. A strip about 60 um high runs under the bank and carries the group sums east. The
+peak stage and the output registers lie at the east edge. The raw and prior streams enter on the west edge,
+the filtered stream leaves on the east edge, and the clock, reset and scan pins are on the south edge.
+
+=========================================================== ===============
+unit                                                        cells, planned
+=========================================================== ===============
+accumulate array (30 multipliers, operand and product regs) 12,000
+group and total adders, rounding                            3,000
+weight unit (tables, nine dividers, rotation)               8,000
+line buffer control (address generators, prefetch, borders) 3,000
+delay lines                                                 1,500
+peak stage                                                  4,000
+configuration banks                                         2,500
+ingress, egress, framing                                    1,500
+synchronous reset gating                                    4,000
+total                                                       about 39,500
+=========================================================== ===============
+
+Power
+-----
+
+Signals route on M1 to M7, and power straps lie only on M8 and M9. Below them are only the M1 and M2
+follow-pin rails and the via stacks that join them to the straps. M8 runs parallel to the rails, so the
+rails and each SRAM's M4 supply pins are joined by stacked vias to vertical M9 straps, at a pitch of 10 um
+or less, so that every macro and every channel has its own pair. The block's supply pins are the M9
+straps, fed at the chip's bump pitch. The static drop must stay within 3% of the supply on each rail, with
+each SRAM taken at 3 mW.
+
+Implementation
+--------------
+
+One module per file in rtl/. Names below are instance names in ``inanga_hdn``.
+
+================== ============================ ===================================================
+instance           module                       contents
+================== ============================ ===================================================
+u_reset_sync       hdn_reset_sync               two-flop reset synchronizer
+u_ingress          hdn_ingress                  input registers, framing, errors, stream state,
+                                                line and column count, configuration capture
+u_config           hdn_config                   pending bank, two frame banks, bank choice
+u_raw_delay        hdn_delay_line               eight raw stages, SRAM write data from the seventh
+u_prior_delay      hdn_delay_line               eight prior stages
+u_line_buffer      hdn_line_buffer              nine hdn_sram (u_sram_<s>_<p>), schedule and
+                                                addresses, row slots, header fetch, borders
+u_weight_unit      hdn_weight_unit              lookup, gating, sum, hdn_divider x 9, rotation
+u_lane_<k>         hdn_lane                     k = 3s + p for SRAM (s, p), 9 for the prior lane
+u_accumulate       hdn_accumulate               group sums, total, rounding
+u_peak_stage       hdn_peak_stage               ranking, centroid, depth
+u_egress           hdn_egress                   output delay, tags, closing word, echo, output register
+================== ============================ ===================================================
+
+The interfaces between the units, in the cycles of the pipeline table:
+
+* weight unit inputs, cycle 1: a start strobe; for each tap t = 3 (dr + 1) + (dc + 1) its peak bin,
+  amplitude and inside bit; the prior header's peak bin, amplitude and presence; the window's range tables
+  and thresholds; and for each SRAM lane the tap that it holds.
+* weight unit outputs, held from cycle 9 until the next window's cycle 8: the ten lane weights, the nine
+  lanes' center bits and the center-plus-temporal weight.
+* lane controls, in the cycle before the register that they steer: weight load (cycle 10), operand load,
+  raw select and forced zero (cycles 10 to 41), prior break (cycle 10 + k).
+* lane outputs: three 20-bit products, cycle 12 + j.
+* accumulate outputs: three 12-bit bins with valid, first and last word marks, cycle 14 + j.
+* peak stage inputs: the totals, and the window's bin width and range offset in cycle 45.
+* peak stage outputs, cycle 49: depth, position and second peak, with a valid strobe.
