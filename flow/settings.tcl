@@ -1,0 +1,66 @@
+# Flow settings for inanga_hdn, by stage
+
+# Paths
+set root [file normalize [file dirname [info script]]/..]
+set build $root/build/flow
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set threads 8
+set_thread_count $threads
+
+# Libraries: slow (SS, 0.63 V, 100 C) and fast (FF) corners, LVT and SLVT
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {LVT SLVT} {
+        lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend libs $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend libs $::lib_dir/fakeram7_2048x39.lib
+    return $libs
+}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/fakeram7_2048x39.lef]
+
+# Cells kept out of the flow
+# The platform also bars SDF* and ICG*; the scan flops and clock gates are freed here on purpose.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ*_* DFFASRHQNx1_*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# Constraints
+set sdc_file $root/constraints/func.sdc
+
+# Floorplan
+set utilization 46
+set core_margin 2.16
+set sram_master fakeram7_2048x39
+set west_share 0.67
+set sram_halo 2.0
+set sram_channel 14.0
+set lane_band 68.0
+set lane_drop 12.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set strap_width 1.6
+set m9_pitch 10.0
+set m9_spacing 3.4
+set m9_offset 2.0
+set stack_cut_pitch 0.114
+
+# Placement
+set place_density 0.55
+set place_seed 1
+# Setup slack kept in hand at placement for the clock tree and the wires to come
+set setup_margin 30

@@ -1,0 +1,178 @@
+# Placed-design check against the floorplan and scan targets, on a DEF named by CHECK_DEF. Any failure ends
+# the run with status 1.
+source [file dirname [info script]]/../flow/settings.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+set failures {}
+proc fail {item message} {
+    lappend ::failures $item
+    puts "FAIL $item: $message"
+}
+proc pass {item message} { puts "pass $item: $message" }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Utilization
+# Cells, taps and SRAMs over the core: the outline starts at 46%, and placement repair may add a few points.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set percent [expr {100 * $used / $core_area}]
+if {$percent < $utilization - 3 || $percent > $utilization + 6} {
+    fail utilization [format "%.1f%% lies outside %d%% - 3 to + 6" $percent $utilization]
+} else {
+    pass utilization [format "%.1f%%" $percent]
+}
+
+# Macros: upright, four facing pairs and one single, on the north edge
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams [list [[$inst getBBox] xMin] $inst] }
+}
+set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
+if {[llength $srams] != 9} { fail macros/count "[llength $srams] SRAMs, expected 9" }
+set orients [lmap inst $srams { $inst getOrient }]
+if {$orients ne {R0 MY R0 MY R0 MY R0 MY R0}} {
+    fail macros/orientation "west to east $orients, expected a single R0 and four MY-R0 pairs"
+} else {
+    pass macros/orientation "$orients"
+}
+foreach inst $srams {
+    set gap [expr {[um [$core yMax]] - [um [[$inst getBBox] yMax]]}]
+    if {$gap < 0 || $gap > 2.16} { fail macros/north [format "%s stands %.2f um below the core's north edge" [$inst getName] $gap] }
+}
+for {set k 1} {$k < [llength $srams] - 1} {incr k 2} {
+    set channel [expr {[um [[[lindex $srams [expr {$k + 1}]] getBBox] xMin]] - [um [[[lindex $srams $k] getBBox] xMax]]}]
+    if {abs($channel - $sram_channel) > 1.0} {
+        fail macros/channel [format "pair %d has a channel of %.2f um, planned %.1f" [expr {($k + 1) / 2}] $channel $sram_channel]
+    } else {
+        pass macros/channel [format "pair %d: %.2f um" [expr {($k + 1) / 2}] $channel]
+    }
+}
+
+# Halos: no cell within the keep-out of an SRAM
+set halo_dbu [expr {round($sram_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach sram $srams {
+        set keep [$sram getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo_dbu && [$keep xMin] - $halo_dbu < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $halo_dbu && [$keep yMin] - $halo_dbu < [$box yMax]} {
+            incr intruders
+            if {$intruders <= 5} { fail halo "[$inst getName] lies within $sram_halo um of [$sram getName]" }
+        }
+    }
+}
+if {!$intruders} { pass halo "no cell within $sram_halo um of an SRAM" }
+
+# Pin sides
+proc edge_of {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    switch -glob $name {
+        raw_* - prior_* { set want west }
+        filt_* { set want east }
+        default { set want south }
+    }
+    if {![llength [$bterm getBPins]]} {
+        fail pins/$name "not placed"
+        incr misplaced
+        continue
+    }
+    set edge [edge_of $bterm]
+    if {$edge ne $want} {
+        fail pins/$name "on the $edge edge, planned $want"
+        incr misplaced
+    }
+}
+if {!$misplaced} { pass pins "raw and prior west, filt east, clock, reset and scan south" }
+
+# Lanes at the read-data ends
+# Each lane's operand register lies in the channel beside its SRAM's pins, within the lower band of the pin edge.
+set sram_bottom [um [[[lindex $srams 0] getBBox] yMin]]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_lane_([0-8])\.operand_q} [$inst getName] -> k]} continue
+    set sram [[lindex $srams $k] getBBox]
+    if {[lindex $orients $k] eq "MY"} {
+        set lx [um [$sram xMax]]
+        set ux [expr {$lx + $sram_channel}]
+    } else {
+        set ux [um [$sram xMin]]
+        set lx [expr {$ux - $sram_channel}]
+    }
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    if {$x < $lx || $x > $ux || $y < $sram_bottom - $lane_drop || $y > $sram_bottom + $lane_band} {
+        fail lanes/[$inst getName] [format "at (%.1f, %.1f), outside the mouth of its channel" $x $y]
+    } else {
+        dict incr in_channel $k
+    }
+}
+if {[info exists in_channel] && [dict size $in_channel] == 9} { pass lanes "operand registers of all nine SRAM lanes in their channels" }
+if {![info exists in_channel]} { fail lanes "no operand register of u_lane_0 to u_lane_8 found" }
+
+# Routing and supply layers
+regexp {^M(\d+)-M(\d+)$} $signal_layers -> low high
+if {$low < 1 || $high > 7} { fail layers/signal "signal layers $signal_layers leave M1 to M7" } else { pass layers/signal $signal_layers }
+regexp {^M(\d+)-M(\d+)$} $clock_layers -> low high
+if {$low < 1 || $high > 7} { fail layers/clock "clock layers $clock_layers leave M1 to M7" } else { pass layers/clock $clock_layers }
+set wrong_layers {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            # Via stacks leave small fill patches on the layers they cross; only straps and rails count
+            if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {M1 M2 M9}} { dict incr wrong_layers $layer }
+        }
+    }
+}
+if {[dict size $wrong_layers]} { fail layers/supply "supply wires on [dict keys $wrong_layers]; only rails on M1 and M2 and straps on M9" } else { pass layers/supply "rails on M1 and M2, straps on M9" }
+
+# Scan
+# Every flop but the synchronizer's first stage is a scan flop with its SE pin wired; the chains are stitched
+# by a later pass, so their order is not checked here.
+set plain {}
+set scan 0
+set open_se 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        if {![string match *sync_stage1* [$inst getName]]} { lappend plain [$inst getName] }
+    } elseif {[string match SDF* $master]} {
+        incr scan
+        if {[[$inst findITerm SE] getNet] eq "NULL"} { incr open_se }
+    }
+}
+if {[llength $plain]} { fail scan/flops "[llength $plain] plain flops, such as [lindex $plain 0]" } else { pass scan/flops "$scan scan flops" }
+if {$open_se} { fail scan/enable "$open_se scan flops with SE open" }
+puts "note scan/chains: not checked, the chains are not stitched yet"
+
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failed"
+    exit 1
+}
+puts "check_floorplan: passed"
+exit 0
