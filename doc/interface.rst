@@ -236,9 +236,10 @@ Latency
 
 Cycle 0 is the cycle in which the header of the completing packet is on ``raw_tdata``. The first word of the
 window's output packet is on ``filt_tdata`` in cycle 18, bin word j in cycle 18 + j and the closing word in
-cycle 50. This holds for every window, at line and frame starts too. A configuration packet whose header is
-in cycle 0 has its echoed word k in cycle 18 + k. Output packets never overlap, because input packets
-don't.
+cycle 50. This holds for every window, at line and frame starts too. Every word of a configuration packet
+is echoed 18 cycles after it arrived: the header in cycle 18 and configuration word k in cycle 19 + k.
+Output packets of whole input packets never overlap, because input packets don't. The one exception, a cut
+window followed closely by a configuration packet, is given under Errors.
 
 The prior stream
 ----------------
@@ -263,7 +264,7 @@ The block is either waiting or running. It waits after reset and after a framing
 
 While waiting, the block frames packets but sends no window. A configuration packet is taken and echoed as
 always. A pixel header with start of frame restarts the stream: it becomes packet n = 0, line 0, column 0.
-Other pixel and flush packets are dropped.
+Other pixel and flush packets are dropped. The block must be reset after power-up; before the first reset its outputs are undefined.
 
 While running, the block expects the next pixel at column x. A pixel header is taken as follows:
 
@@ -271,7 +272,7 @@ While running, the block expects the next pixel at column x. A pixel header is t
 header                              outcome
 =================================== =========================================================
 start of frame, x = 0               a new frame in the same stream, if its width is unchanged
-start of frame, after a flush       a restart (n = 0), not an error
+start of frame, after a flush       a restart (n = 0), not an error, at any column
 start of line only, x = 0           the next line
 neither, x ≠ 0                      the next pixel
 any other mark                      framing error
@@ -304,7 +305,7 @@ defined while running.
 
 On a framing error while running, the block changes to waiting. The pipeline never stalls. Windows whose
 completing packet arrived before the error are sent in full. A header that shows the error (errors 2 and 5
-to 7) is then taken as the first header of the waiting state, so a start of frame restarts the stream at
+to 8) is then taken as the first header of the waiting state, so a start of frame restarts the stream at
 once.
 
 The window completed by the most recent pixel or flush header carries the framing-error flag if the error
@@ -313,6 +314,12 @@ cut (errors 1, 2 and 4) and the last window sent before the block stopped on a h
 followed it (errors 5 to 8). When a packet is cut at bin word k, the window that it completes is sent with
 bin words k to 31 all zero, as if every tap's counts were zero from word k on, and its closing word is
 computed from the words sent. A configuration packet that is cut leaves the pending bank invalid.
+
+A configuration header that arrives within 32 cycles of the header of a cut pixel or flush packet (as the
+early header that cuts it, or after the gap that cut it) has its echo start in its normal cycle, before
+the cut window's output packet has ended. The echo wins: the cut window's output stops in the cycle before
+the echo's header, and its remaining words and its closing word are not sent. The prior words of a window
+are judged in cycles 1 to 32 whether or not its raw packet was cut.
 
 The block then sends nothing but configuration echoes until it restarts. Because the first filtered word of
 every frame has tag 6, a receiver that counts pixels can realign at the next frame.
