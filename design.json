@@ -1,0 +1,40 @@
+{
+  "top": "inanga_hdn",
+  "files": [
+    "rtl/hdn_pkg.sv",
+    "rtl/hdn_reset_sync.sv",
+    "rtl/hdn_clock_gate.sv",
+    "rtl/hdn_sram.sv",
+    "rtl/hdn_delay_line.sv",
+    "rtl/hdn_ingress.sv",
+    "rtl/hdn_config.sv",
+    "rtl/hdn_line_buffer.sv",
+    "rtl/hdn_divider.sv",
+    "rtl/hdn_weight_unit.sv",
+    "rtl/hdn_lane.sv",
+    "rtl/hdn_accumulate.sv",
+    "rtl/hdn_peak_stage.sv",
+    "rtl/hdn_egress.sv",
+    "rtl/inanga_hdn.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "inanga_hdn_tb",
+    "files": ["tb/hdn_model_pkg.sv", "tb/inanga_hdn_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=full_width", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=malformed", "+test=reset", "+test=extremes", "+test=chaos +seed=1", "+test=chaos +seed=2",
+                 "+test=chaos +seed=3", "+test=reset_phase", "+test=banks"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/hdn_model_pkg.sv",
+  "macros": ["fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
