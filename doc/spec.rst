@@ -49,7 +49,9 @@ Port budgets
 
 Size
   The nine SRAMs take 9 x 20.33 x 166.6 = 30,483 um2. The logic was planned at about 50,000 cells
-  (39,500 by unit, see the table in the Floorplan section). The first synthesis sets the real count.
+  (39,500 by unit). The first synthesis of the whole RTL gave 25,140 cells with 5,462 registers and
+  3,804 um2 of cell area (flow run r1 in runs/), about half the estimate, so the planned size is now
+  about 26,000 cells. The tap count stays 3 x 3, the largest setting.
 
 Pipeline
 --------
@@ -238,8 +240,9 @@ after the first global placement.
 Floorplan
 ---------
 
-The block is a rectangle, 1.5 wide to 1 high. Utilization counts standard cells and SRAMs over the core. At
-46% with about 7,000 um2 of cells and 30,483 um2 of SRAM, the core is about 350 x 233 um. The outline is
+The block is a rectangle, 1.5 wide to 1 high. Utilization counts standard cells, taps and SRAMs over the
+core. With the first synthesis's 3,800 um2 of cells, its scan flops and taps, and 30,483 um2 of SRAM, 46%
+gives a die of 336.96 x 224.64 um (flow run r6), smaller than the 350 x 233 um first planned. The outline is
 fixed from the synthesized scan netlist at RTL freeze.
 
 The SRAMs stand upright (166.6 um tall, 20.33 um wide) along the north edge, in four facing pairs and one
@@ -250,20 +253,20 @@ unit lie west of the bank. A strip about 60 um high runs under the bank and carr
 peak stage and the output registers lie at the east edge. The raw and prior streams enter on the west edge,
 the filtered stream leaves on the east edge, and the clock, reset and scan pins are on the south edge.
 
-=========================================================== ===============
-unit                                                        cells, planned
-=========================================================== ===============
-accumulate array (30 multipliers, operand and product regs) 12,000
-group and total adders, rounding                            3,000
-weight unit (tables, nine dividers, rotation)               8,000
-line buffer control (address generators, prefetch, borders) 3,000
-delay lines                                                 1,500
-peak stage                                                  4,000
-configuration banks                                         2,500
-ingress, egress, framing                                    1,500
-synchronous reset gating                                    4,000
-total                                                       about 39,500
-=========================================================== ===============
+The units' sizes, as first planned and as synthesized alone at 941 ps. The control units were not
+synthesized alone: their row is the first synthesis of the top less the other rows.
+
+=========================================================== ======= ===========
+unit                                                        planned synthesized
+=========================================================== ======= ===========
+accumulate array (30 multipliers, operand and product regs) 12,000  9,010
+group and total adders, rounding                            3,000   1,344
+weight unit (tables, nine dividers, rotation)               8,000   5,780
+peak stage                                                  4,000   2,250
+line buffer control, delay lines, configuration banks,      12,500  6,756
+ingress, egress, framing, reset gating
+total                                                       39,500  25,140
+=========================================================== ======= ===========
 
 Power
 -----
