@@ -197,6 +197,7 @@ package hdn_model_pkg;
     int prior_break;
     bit [11:0] prior_counts[BINS];
     int cut;
+    int echo_cut;
     bit framing_error;
     bit missing_prior;
     int out[BINS];
@@ -205,6 +206,7 @@ package hdn_model_pkg;
       prior_present = 0;
       prior_break = WORDS;
       cut = WORDS;
+      echo_cut = WORDS + 1;
       framing_error = 0;
       missing_prior = 0;
       for (int b = 0; b < BINS; b++) prior_counts[b] = '0;
@@ -270,6 +272,7 @@ package hdn_model_pkg;
     int missing_priors;
     int broken_priors;
     int cut_windows;
+    int echo_cut_windows;
     int flagged_windows;
     int errors[ERROR_KINDS];
     int overlaps;
@@ -294,6 +297,7 @@ package hdn_model_pkg;
       missing_priors = 0;
       broken_priors = 0;
       cut_windows = 0;
+      echo_cut_windows = 0;
       flagged_windows = 0;
       overlaps = 0;
       for (int i = 0; i < ERROR_KINDS; i++) errors[i] = 0;
@@ -512,6 +516,7 @@ package hdn_model_pkg;
       if (tag == TAG_CONFIG) begin
         packet_kind = PACKET_CONFIG;
         pending_valid = 0;
+        echo_stops_windows();
         put(current_edge + LATENCY, raw_data);
         echo_words++;
         return;
@@ -565,6 +570,19 @@ package hdn_model_pkg;
         framing_error(ERR_MARKS);
         if (start_of_frame) restart(raw_data, prior_valid, prior_data);
         else drop_header();
+      end
+    endfunction
+
+    // An echo header within 32 cycles of a cut window's header ends that window's output in the cycle
+    // before it. Word 32 stands for the closing word.
+    function void echo_stops_windows();
+      foreach (open_windows[i]) begin
+        longint offset;
+        offset = current_edge - open_windows[i].header_edge;
+        if (offset >= 1 && offset <= WORDS && open_windows[i].echo_cut > WORDS) begin
+          open_windows[i].echo_cut = int'(offset);
+          echo_cut_windows++;
+        end
       end
     endfunction
 
@@ -713,7 +731,7 @@ package hdn_model_pkg;
         window = open_windows[i];
         offset = current_edge - window.header_edge;
         if (offset >= 1 && offset <= WORDS) send_word(window, int'(offset - 1));
-        if (offset == WORDS + 1) begin
+        if (offset == WORDS + 1 && window.echo_cut > WORDS) begin
           put(window.header_edge + LATENCY + WORDS,
               closing_word(window.out, window.config_value, window.framing_error, window.missing_prior));
         end
@@ -747,7 +765,7 @@ package hdn_model_pkg;
       word[11:0] = window.out[3 * j][11:0];
       word[23:12] = window.out[3 * j + 1][11:0];
       word[35:24] = window.out[3 * j + 2][11:0];
-      put(window.header_edge + LATENCY + j, word);
+      if (j < window.echo_cut) put(window.header_edge + LATENCY + j, word);
 
       if (j == 0) begin
         window_info_t info;

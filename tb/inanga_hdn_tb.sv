@@ -244,13 +244,15 @@ module inanga_hdn_tb;
       return bin;
     endfunction
 
-    // Scene of three depths, so that neighbours get mixed weights
+    // Scene of three depths and a scattered one, so that neighbours get mixed weights and every table
+    // distance from 0 to 15 occurs
     function int scene_peak(int row, int column);
       int zone;
       zone = (row * 5 + column * 3 + scene_phase) % 13;
       if (zone < 4) return 24 + random_range(0, 2);
       if (zone < 6) return 44 + random_range(0, 4);
-      return 62 + random_range(0, 2);
+      if (zone < 12) return 62 + random_range(0, 2);
+      return random_range(28, 60);
     endfunction
 
     function int scene_amplitude();
@@ -441,6 +443,16 @@ module inanga_hdn_tb;
       end
     endfunction
 
+    // Flush header and its first words only
+    function void cut_flush(int words);
+      int header_index;
+      header_index = cursor;
+      raw({TAG_FLUSH, 36'd0});
+      for (int j = 0; j < words; j++) raw({TAG_BIN, 36'd0});
+      send_prior(header_index, PRIOR_OK, 0, 1000, 40, make_histogram(40, 1000, 20));
+      advance_column();
+    endfunction
+
     function void frame_of_scene(int width, int lines);
       begin_frame(width);
       scene_pixels(width * lines);
@@ -553,6 +565,8 @@ module inanga_hdn_tb;
       hdn_config_t first;
       hdn_config_t second;
       hdn_config_t cut;
+      hdn_config_t echo;
+      int cut_words[3] = '{0, 17, 31};
 
       scene_phase = 3;
       first = table_config(4, 100, 120, 60, 90, 10);
@@ -689,6 +703,42 @@ module inanga_hdn_tb;
       scene_pixel(WORDS, PRIOR_EARLY, 3);
       scene_pixels(3);
       flush(6);
+
+      // Configuration header 1, 18 and 32 cycles after a pixel header that it cuts: the echo ends the
+      // window's output in the cycle before its header, the closing word included
+      echo = table_config(4, 80, 110, 70, 60, 9);
+      send_config(echo);
+      foreach (cut_words[i]) begin
+        frame_of_scene(4, 2);
+        scene_pixels(2);
+        scene_pixel(cut_words[i]);
+        send_config(echo);
+      end
+
+      // Cut by a gap, then a configuration header 32 cycles after the pixel header, and one 33 cycles
+      // after it, which meets nothing
+      for (int late = 0; late < 2; late++) begin
+        frame_of_scene(4, 2);
+        scene_pixels(2);
+        scene_pixel(9);
+        idle(22 + late);
+        send_config(echo);
+      end
+
+      // A configuration packet that is cut itself ends the window as well
+      frame_of_scene(4, 2);
+      scene_pixels(2);
+      scene_pixel(5);
+      send_config(echo, 3);
+      idle(40);
+      send_config(echo);
+
+      // Flush packet cut by a configuration header
+      frame_of_scene(4, 2);
+      cut_flush(12);
+      send_config(echo);
+      frame_of_scene(4, 3);
+      flush(5);
       expected_windows = -1;
     endfunction
 
@@ -930,11 +980,10 @@ module inanga_hdn_tb;
       expected_windows = -1;
     endfunction
 
-    // One framing error in mid-frame; no configuration header may follow a cut pixel packet within
-    // 33 cycles, because its echo would meet the padded window
+    // One framing error in mid-frame
     function void inject_error(int width);
       int kind;
-      kind = random_range(0, 11);
+      kind = random_range(0, 12);
       case (kind)
         0: begin
           scene_pixel(random_range(0, 31));
@@ -964,6 +1013,12 @@ module inanga_hdn_tb;
         9: flush(1);
         10: begin
           send_config(random_config(random_range(3, 12)), random_range(0, 31));
+          idle(random_range(40, 60));
+        end
+        11: begin
+          scene_pixel(random_range(0, 31));
+          idle(random_range(0, 3));
+          send_config(random_config(width), chance(50) ? WORDS : random_range(0, 31));
           idle(random_range(40, 60));
         end
         default: begin
@@ -1104,6 +1159,7 @@ module inanga_hdn_tb;
         if (model.errors[k] == 0) stimulus.content_problem = $sformatf("no framing error of kind %0d", k + 1);
       end
       if (model.cut_windows < 4) stimulus.content_problem = "fewer than four cut windows";
+      if (model.echo_cut_windows != 6) stimulus.content_problem = "not six windows ended by an echo";
       if (model.broken_priors < 4 || model.missing_priors < 4) stimulus.content_problem = "too few prior faults";
     end
     if (test_name == "random") begin
@@ -1238,9 +1294,9 @@ module inanga_hdn_tb;
 
     $display("test %s seed %0d: %0d cycles checked, %0d output packets (%0d at line starts, %0d at frame starts), %0d configuration words echoed",
              test_name, seed, checked_cycles, seen_packets, line_start_windows, frame_start_windows, model.echo_words);
-    $display("test %s: restarts %0d, framing errors %0d %0d %0d %0d %0d %0d %0d %0d, cut windows %0d, flagged %0d, missing priors %0d, broken priors %0d",
+    $display("test %s: restarts %0d, framing errors %0d %0d %0d %0d %0d %0d %0d %0d, cut windows %0d (%0d ended by an echo), flagged %0d, missing priors %0d, broken priors %0d",
              test_name, model.restarts, model.errors[0], model.errors[1], model.errors[2], model.errors[3],
-             model.errors[4], model.errors[5], model.errors[6], model.errors[7], model.cut_windows,
+             model.errors[4], model.errors[5], model.errors[6], model.errors[7], model.cut_windows, model.echo_cut_windows,
              model.flagged_windows, model.missing_priors, model.broken_priors);
     if (test_name == "workload" && seen_packets > 1) begin
       $display("FIGURE histogram_interval_cycles %0.3f",
