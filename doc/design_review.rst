@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, in passes on ordinary
 operation, on limits, errors and mode changes, and on the budgets. A second reading of the plan added
 cases S1 to S5. Every finding below is fixed in the specification, and the last column names the bench
-run, test or flow run that covers it. A row whose column says "planned" has no covering run yet.
+run, test or flow run that covers it. For every serious finding a patch in tests/faults/ takes its fix out of
+the RTL, and the sign-off faults check shows that the named runs then fail.
 
 Findings
 --------
@@ -24,44 +25,44 @@ Findings
      - serious
      - The weight unit's result is held and loaded into the lanes with the window's first operand (cycle 10
        for cycle 11).
-     - planned: workload, every bin of every pixel against the model
+     - workload, every bin against the model; fault lane_weights_early fails all twelve runs
    * - 2
      - Row slots reset at a frame start. With W = 32 and eight lines, frame 2's pixel (0, 11) was written
        into the SRAM that holds a tap of window (7, 10): a read and a write in one cycle on one port.
      - serious
      - The row slot counter and slot offsets run on across frames, and reset only at a restart.
-     - planned: workload, two frames back to back
+     - workload (two frames back to back); fault row_slots_frame_reset fails workload and seven other runs
    * - 3
      - Narrowing the width from 32 to 16 at a frame start made packets complete two windows each, and the
        first frame after reset was framed with the reset width.
      - serious
      - A width change needs W + 1 flush packets; the width is taken at the start-of-frame header; the window
        count restarts there. A change without flush is a framing error and restarts.
-     - planned: random runs with a narrower and a wider frame and a change without flush
+     - random seeds 1 and 2 (narrower and wider frames, change without flush); fault width_change_taken fails them
    * - 4
      - With one pending bank, a configuration packet after frame B's packet 10 overwrote B's settings and the
        last pixel of frame A took B's bin width.
      - serious
      - A pending bank and two frame banks; every window carries its bank index to the peak stage.
-     - planned: random runs with configuration during a frame's first line
+     - random, full_width and banks (ten frames with different banks); fault window_bank_current fails them
    * - 5
      - The configuration banks sit behind clock gates, so they kept their power-up values through reset and
        the line width was unknown in four-state simulation.
      - serious
      - The synchronous reset is ORed into every gate's enable whose registers have a reset value.
-     - planned: four-state simulation after reset; reset run
+     - reset run and ``make fourstate``; fault config_gate_no_reset fails both
    * - 6
      - A packet one word short made the next header early; dropping it shifted every later pixel, unflagged.
      - serious
      - A framing error lets the windows in flight finish, padded and flagged; the block then waits for a
        start of frame. A missing prior only zeroes the temporal weight.
-     - planned: malformed run
+     - malformed run (all eight framing errors); fault error_keeps_running fails it and the chaos runs
    * - 7
      - With 7 and 8 delay stages on the two streams, filtered word j took prior word j − 1, and word 0 took
        the prior header as counts.
      - serious
      - Both streams pass eight stages; the SRAM write data is taken from the seventh.
-     - planned: workload with a non-zero prior, word 0 against the model
+     - workload with a non-zero prior; fault prior_seven_stages fails all twelve runs
    * - 8
      - The closing word needed 38 bits.
      - minor
@@ -71,70 +72,70 @@ Findings
      - M5 straps over the SRAMs break the power layers, and M8 runs parallel to the SRAMs' M4 stripes.
      - minor
      - Straps only on M8 and M9; rails and SRAM pins join vertical M9 straps by via stacks.
-     - planned: floorplan check (layers), sign-off grid and ir
+     - floorplan check (layers); sign-off grid and ir in the first whole run
    * - 10
      - A per-window last-row rule misjudged window (6, 31) of an 8-line frame.
      - minor
      - Row r is last when the packet that would start row r + 1 is a start of frame or a flush packet.
-     - planned: workload, window (6, 31) against the model
+     - workload, window (6, 31) against the model
    * - 11
      - A start of frame in the two cycles after rst_n rises is lost in the synchronizer.
      - minor
      - The interface states the first accepted cycle (edge t + 2).
-     - planned: reset run, a transfer at edges t + 1 and t + 2
+     - reset run, a header at edges t + 1 (lost) and t + 2 (taken)
    * - 12
      - With one lane per SRAM, the 5-tap cross changes only the weight unit, so it is no size lever.
      - minor
      - 3 x 3 is built; the first synthesis count corrects the planned size.
-     - planned: first synthesis count in the run records
+     - first synthesis, 25,140 cells (runs/placement.rst, run r1)
    * - 13
      - histogram_interval_cycles over the whole run reads about 35.2, because the first W + 1 packets
        complete no window.
      - minor
      - The figure is the mean spacing from the first output to the last.
-     - planned: workload figure
+     - workload, FIGURE histogram_interval_cycles 33
    * - 14
      - After a flush, the next sequence's first W + 1 packets completed windows centered on flush packets.
      - minor
      - Windows centered on flush packets are not sent; a start of frame after a flush restarts the stream.
-     - planned: random runs with a flush followed by a new sequence
+     - random runs, flush followed by a new sequence
    * - 15
      - The output has no header, so a packet cut by a reset can't be framed downstream.
      - minor
      - The first filtered bin word has its own tag.
-     - planned: reset run in mid-output
+     - reset and reset_phase runs, reset at every phase of a window
    * - S1
      - After a stray word with no window in flight, the block went silent and resumed at the next frame's
        pixel (0, 0), which looked like the next pixel of the broken frame.
      - serious
      - The first filtered word of a frame's pixel (0, 0) has tag 6.
-     - planned: malformed run
+     - malformed run; fault no_frame_tag fails all twelve runs
    * - S2
      - A lost whole pixel packet caused no framing error and shifted the border rules for the rest of the
        frame.
      - serious
      - A start-of-line or start-of-frame mark that disagrees with the expected column is a framing error; a
        start of frame then restarts at once.
-     - planned: malformed run
+     - malformed run; fault line_mark_ignored fails it and two chaos runs
    * - S3
      - A configuration packet cut after word 10 left a mixed pending bank, which the next frame took.
      - serious
      - The pending bank has a valid bit, cleared at a configuration header and set after a complete packet;
        a frame start with an invalid bank keeps the previous frame's settings.
-     - planned: malformed run, cut configuration packet
+     - malformed run, cut configuration packet; fault pending_stays_valid fails it
    * - S4
      - A prior that breaks after its header can't give the window zero temporal weight, because the weights
        were loaded ten cycles earlier.
      - serious
      - From the first missing prior word on, the temporal weight moves to the center; earlier words keep
        their weights, and the window is flagged.
-     - planned: malformed run, prior broken mid-packet
+     - malformed run, prior broken at words 0, 17 and 31; fault prior_break_ignored fails it
    * - S5
      - The first configuration after reset was not echoed, because nothing was sent before the first start
        of frame.
      - minor
      - Configuration packets are echoed in every state; only pixel output waits for a start of frame.
-     - planned: reset run and malformed run
+     - reset and malformed runs (echo after reset and after an error)
 
 Noted without a fault
 ---------------------
