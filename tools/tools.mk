@@ -61,3 +61,32 @@ EQ_CMD = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status
 
 # Sign-off, constraints and taps only, on the placed DEF
 EARLY_CMD = $(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn.toml --early $(FLOW_DIR)/5_place.def
+
+# Clock check behind the tree, on the database and SPEF named by its arguments (no SPEF: placement estimates)
+CLOCK_CHECK_CMD = CHECK_DB=$(1) $(if $(2),CHECK_SPEF=$(2)) $(PNR_CMD) scripts/check_clock.tcl
+SPOIL_CLOCK_CMD = $(PNR_CMD) scripts/spoil_clock.tcl > $(FLOW_DIR)/spoil_clock.log 2>&1
+
+# Timing view of the routed block at one corner, each in a session of its own
+VIEW_CMD = VIEW_CORNER=$(1) $(PNR_CMD) flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/views_$(1).log; exit 1; }
+
+# GDS merge in KLayout, with the platform's technology file and layer map
+PYTHON_EXE ?= python3
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_CMD = $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final/inanga_hdn.def $(FLOW_DIR)/final/inanga_hdn.gds \
+	$(ASAP7_PLATFORM)/KLayout/asap7.lyt $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/fakeram7_2048x39.lef \
+	$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+# Picture of the routed block
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Whole sign-off, into the folder named by its argument
+SIGNOFF_CMD = $(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn.toml --out $(1)
+
+# Four-state simulation from power-up through reset and a short stream; exits 1 on an unknown output
+FOURSTATE_CMD = mkdir -p build/verif/fourstate && poppy sim --top hdn_fourstate_tb --seed 1 --timescale 1ns/1ps \
+	--threads 1 --build-threads 1 --cache build/verif/fourstate/cache tests/fourstate_cells.sv $(SOURCES) \
+	tests/fourstate_tb.sv > build/verif/fourstate/run.log 2>&1; status=$$?; tail -3 build/verif/fourstate/run.log; exit $$status
