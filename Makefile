@@ -3,16 +3,18 @@
 FLOW_DIR := build/flow
 THREADS := 8
 include tools/tools.mk
+include ci.mk
+include checks.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SETUP := flow/settings.tcl flow/setup.tcl
+SETUP := flow/settings.tcl flow/setup.tcl tools/hooks/layout_options.tcl
 SDC := constraints/func.sdc
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan pdn global_place place early equivalence check-floorplan test-check-floorplan ci-flow test-ci-flow clean-flow
+.PHONY: synth floorplan pdn global_place place cts global_route route finish signoff check-clock test-check-clock early equivalence check-floorplan test-check-floorplan ci-flow test-ci-flow clean-flow
 
 # A stage runs again only when the content of its inputs or its command changes. Its stamp holds the SHA-256 of
 # both, and is written only when the stage has finished.
@@ -47,11 +49,58 @@ pdn: floorplan
 	$(call stage,3_pdn,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP) $(SDC),$(call STAGE_CMD,pdn))
 
 global_place: pdn
-	$(call stage,4_global_place,$(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(SETUP) $(SDC),$(call STAGE_CMD,global_place))
+	$(call stage,4_global_place,$(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC),$(call STAGE_CMD,global_place))
 
 place: global_place
 	$(call stage,5_place,$(FLOW_DIR)/4_global_place.odb flow/place.tcl flow/figures.tcl $(SETUP) $(SDC),$(call STAGE_CMD,place))
 	@grep -h '^FIGURE' $(FLOW_DIR)/place.log
+
+cts: place
+	$(call stage,6_cts,$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/4_scan_chains.tsv flow/cts.tcl flow/scan_ends.tcl flow/figures.tcl $(SETUP) $(SDC),$(call STAGE_CMD,cts))
+	@grep -h '^FIGURE\|^SRAM clock' $(FLOW_DIR)/cts.log
+
+global_route: cts
+	$(call stage,7_global_route,$(FLOW_DIR)/6_cts.odb flow/global_route.tcl flow/figures.tcl $(SETUP) $(SDC),$(call STAGE_CMD,global_route))
+	@grep -h '^FIGURE' $(FLOW_DIR)/global_route.log
+
+route: global_route
+	$(call stage,8_detail_route,$(FLOW_DIR)/7_global_route.odb flow/detail_route.tcl flow/figures.tcl $(SETUP) $(SDC),$(call STAGE_CMD,detail_route))
+	@grep -h '^FIGURE' $(FLOW_DIR)/detail_route.log
+	$(call stage,8_eco,$(FLOW_DIR)/8_detail_route.odb flow/eco.tcl flow/figures.tcl $(SETUP) $(SDC),$(call STAGE_CMD,eco))
+	@grep -h '^FIGURE' $(FLOW_DIR)/eco.log
+
+# Fill, final database, DEF, netlist, SPEF and abstract; then each corner's view, the GDS and a picture
+finish: route
+	$(call stage,9_finish,$(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/scan_trace.tcl flow/figures.tcl $(SETUP) $(SDC),$(call STAGE_CMD,finish))
+	$(call stage,9_view_slow,$(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final/inanga_hdn.spef flow/views.tcl $(SETUP) $(SDC),$(call VIEW_CMD,slow))
+	$(call stage,9_view_fast,$(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final/inanga_hdn.spef flow/views.tcl $(SETUP) $(SDC),$(call VIEW_CMD,fast))
+	$(call stage,9_gds,$(FLOW_DIR)/final/inanga_hdn.def flow/gds.py,$(GDS_CMD))
+	$(call stage,9_picture,$(FLOW_DIR)/final/inanga_hdn.def flow/picture.tcl,$(PICTURE_CMD))
+	@grep -h '^FIGURE' $(FLOW_DIR)/finish.log
+
+# Clock arrival at the port registers, SRAM clock pins and lane registers, on the final routed block
+check-clock: finish
+	$(call CLOCK_CHECK_CMD,$(FLOW_DIR)/9_final.odb,$(FLOW_DIR)/final/inanga_hdn.spef) > $(FLOW_DIR)/check_clock.log 2>&1; \
+		status=$$?; grep -h '^parasitics\|^registers\|^pass\|^FAIL\|^check_clock' $(FLOW_DIR)/check_clock.log; exit $$status
+
+# The clock check must fail on the tree stage with one SRAM clock pin moved back onto the clock port's net
+test-check-clock: cts
+	$(SPOIL_CLOCK_CMD)
+	@if $(call CLOCK_CHECK_CMD,$(FLOW_DIR)/spoiled_clock.odb) > $(FLOW_DIR)/bad_clock.log 2>&1; then \
+		echo "check_clock passed a bad input"; exit 1; \
+	else \
+		grep '^FAIL' $(FLOW_DIR)/bad_clock.log; echo "check_clock failed the bad input, as it must"; \
+	fi
+
+# Everything from synthesis to the hand-off views, then the whole sign-off and the project's own checks. All of
+# them run; the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff_make
+signoff: finish
+	@status=0; \
+	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
+	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
+	for check in ci-flow check-floorplan check-clock; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Sign-off of constraints and taps on the placed DEF
 early: place
@@ -69,13 +118,19 @@ equivalence: place
 check-floorplan: place
 	$(call FLOORPLAN_CHECK_CMD,$(FLOW_DIR)/5_place.def)
 
-# The check must fail on a placed DEF with one filtered-stream pin moved to the west edge
+# The check must fail on a placed DEF with one filtered-stream pin moved to the west edge, and on the power grid's
+# DEF, whose scan flops are not yet stitched
 test-check-floorplan: place
 	python3 scripts/move_pin.py $(FLOW_DIR)/5_place.def 'filt_tdata[0]' west > $(FLOW_DIR)/bad_pin.def
 	@if $(call FLOORPLAN_CHECK_CMD,$(FLOW_DIR)/bad_pin.def) > $(FLOW_DIR)/bad_pin.log 2>&1; then \
 		echo "check-floorplan passed a DEF with a pin on the wrong edge"; exit 1; \
 	else \
 		grep 'FAIL' $(FLOW_DIR)/bad_pin.log; echo "check-floorplan failed the bad DEF, as it must"; \
+	fi
+	@if $(call FLOORPLAN_CHECK_CMD,$(FLOW_DIR)/3_pdn.def) > $(FLOW_DIR)/bad_chains.log 2>&1; then \
+		echo "check-floorplan passed a DEF without scan chains"; exit 1; \
+	else \
+		grep 'FAIL scan' $(FLOW_DIR)/bad_chains.log; echo "check-floorplan failed the DEF without chains, as it must"; \
 	fi
 
 # CI: the flow through global placement, with its constraint, macro and supply checks
@@ -95,6 +150,11 @@ test-ci-flow: global_place
 	fi
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/*.sha256 $(FLOW_DIR)/*.log $(FLOW_DIR)/*.cmd $(FLOW_DIR)/figures.txt $(FLOW_DIR)/bad* $(FLOW_DIR)/spoiled.odb $(FLOW_DIR)/*.rpt $(FLOW_DIR)/synth $(EQ_DIR)
+	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/final $(FLOW_DIR)/spoiled_clock.odb $(FLOW_DIR)/*.sha256 $(FLOW_DIR)/*.log $(FLOW_DIR)/*.cmd $(FLOW_DIR)/figures.txt $(FLOW_DIR)/bad* $(FLOW_DIR)/spoiled.odb $(FLOW_DIR)/*.rpt $(FLOW_DIR)/synth $(EQ_DIR)
 
 FORCE:
+
+# Four-state simulation: no unknown output once reset has acted
+.PHONY: fourstate
+fourstate:
+	$(FOURSTATE_CMD)

@@ -17,7 +17,10 @@ if {![info exists ::scan_free] || !$::scan_free} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views leave the input drivers out, since the top adds its own (::block_views).
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -1,4 +1,4 @@
-# Global placement, timing driven, at the slow corner
+# Global placement, timing driven, at the slow corner, and the scan chains
 source [file dirname [info script]]/setup.tcl
 read_db $build/3_pdn.odb
 load_constraints
@@ -6,6 +6,9 @@ load_constraints
 # The placer's own sizing keeps each cell's flavor, so SLVT comes only from timing repair
 set_opt_config -keep_sizing_vt 1
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Scan chains by location
+source [file dirname [info script]]/scan_stitch.tcl
 
 # Figures
 estimate_parasitics -placement

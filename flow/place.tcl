@@ -4,6 +4,11 @@ read_db $build/4_global_place.odb
 load_constraints
 estimate_parasitics -placement
 
+# Reset port buffer
+# rst_n meets the synchronizer's first stage directly, and every switching port needs a cell of its own there.
+insert_buffer -buffer_cell $port_buffer -net [get_nets rst_n] -buffer_name rst_n_buffer -net_name rst_n_buffered
+set_dont_touch [get_cells rst_n_buffer*]
+
 # Electrical repair
 # Sizing keeps each cell's flavor here; only timing repair may take SLVT.
 set_opt_config -keep_sizing_vt 1
@@ -22,6 +27,7 @@ check_placement
 
 # Figures
 estimate_parasitics -placement
+set stage place
 source [file dirname [info script]]/figures.tcl
 
 write_db $build/5_place.odb

@@ -58,9 +58,42 @@ set m9_pitch 10.0
 set m9_spacing 3.4
 set m9_offset 2.0
 set stack_cut_pitch 0.114
+set stack_max_columns 4
 
 # Placement
 set place_density 0.55
 set place_seed 1
 # Setup slack kept in hand at placement for the clock tree and the wires to come
 set setup_margin 30
+set port_buffer BUFx2_ASAP7_75t_L
+# Output ports have no slew limit in the libraries; long scan_out wires reached 600 ps without one
+set port_max_slew 150
+
+# Clock tree
+# A BUFx12 tree, with clock wires estimated on M5 (set in setup.tcl), keeps the insertion delay short.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers BUFx12_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_tool_options {}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set cts_setup_margin 20
+# Hold slack kept in hand at the fast corner for extraction
+set hold_margin 5
+
+# Routing
+# The platform's own reduction of every layer's capacity
+set routing_adjustment 0.25
+set route_setup_margin 10
+set route_iterations 64
+set rcx_rules $platform/rcx_patterns.rules
+# Fill of both flavors, since a row's implant follows its cells
+set fill_cells {}
+foreach flavor {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# Options of the place-and-route tool beyond OpenROAD's own, if it has any
+if {[file exists $root/tools/hooks/layout_options.tcl]} { source $root/tools/hooks/layout_options.tcl }

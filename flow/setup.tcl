@@ -27,4 +27,14 @@ proc load_constraints {{clock_tree_built 0}} {
     # Clock wires are estimated on M5, where the tree will run
     set_wire_rc -clock -layer M5
     set_dont_use $::dont_use_cells
+    set_max_transition $::port_max_slew [all_outputs]
+}
+
+# Extracted parasitics for the timer
+# Right after routing or fill in the same session, the timer does not take up extract_parasitics' result in full
+# (hold read 30 ps worse than sign-off), so the result goes through a SPEF file.
+proc load_extracted {spef} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    read_spef $spef
 }

@@ -152,8 +152,8 @@ foreach net {VDD VSS} {
 if {[dict size $wrong_layers]} { fail layers/supply "supply wires on [dict keys $wrong_layers]; only rails on M1 and M2 and straps on M9" } else { pass layers/supply "rails on M1 and M2, straps on M9" }
 
 # Scan
-# Every flop but the synchronizer's first stage is a scan flop with its SE pin wired; the chains are stitched
-# by a later pass, so their order is not checked here.
+# Every flop but the synchronizer's first stage is a scan flop with its SE pin wired, and sits on one of the eight
+# chains from scan_in[i] to scan_out[i].
 set plain {}
 set scan 0
 set open_se 0
@@ -168,7 +168,62 @@ foreach inst [$block getInsts] {
 }
 if {[llength $plain]} { fail scan/flops "[llength $plain] plain flops, such as [lindex $plain 0]" } else { pass scan/flops "$scan scan flops" }
 if {$open_se} { fail scan/enable "$open_se scan flops with SE open" }
-puts "note scan/chains: not checked, the chains are not stitched yet"
+
+# Chains: from each scan_in through the SI pins, across buffers and inverters, to its scan_out
+proc next_on_chain {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+    }
+    return $found
+}
+set on_chains 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm scan_in\[$chain\]]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= $scan} {
+        set next [next_on_chain $net]
+        if {[llength $next] != 1} { set end "a fork or a break after $length flops"; break }
+        set next [lindex $next 0]
+        if {[string match scan_out* $next]} { set end $next; break }
+        if {[string match *sync_stage1* [$next getName]]} { set end "[$next getName]"; break }
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        fail scan/chain_$chain "from scan_in\[$chain\] the chain ends on $end"
+    }
+    incr on_chains $length
+    lappend lengths $length
+}
+if {$on_chains != $scan} {
+    fail scan/chains "[join $lengths { + }] = $on_chains flops on the chains, $scan scan flops"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail scan/chains "chain lengths [join $lengths { }] differ by more than one"
+} else {
+    pass scan/chains "eight chains of [join $lengths { }] flops, scan_in\[i\] to scan_out\[i\]"
+}
 
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failed"

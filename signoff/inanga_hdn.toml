@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/inanga_hdn.v"
-def = "build/flow/5_place.def"
+def = "build/flow/final/inanga_hdn.def"
+gds = "build/flow/final/inanga_hdn.gds"
 
 [[mode]]
 name = "func"
@@ -65,3 +66,95 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "outside pin in shift mode; the synchronizer's first stage stays off the scan chains"
+
+# Activity from the sustained run. The chip feeds each supply through bumps on a 45 um grid, VDD and VSS
+# offset by half a pitch in both directions. A bump's 16 um pad lands on the one or two M9 straps of its net
+# below it (VDD straps at x = 9.16 + 10 k um, VSS at 4.16 + 10 k um), so each bump is a source point on each
+# of those straps. The SRAMs' 3 mW each comes from the limits.
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9", 19.16, 22.5], ["M9", 29.16, 22.5], ["M9", 69.16, 22.5], ["M9", 109.16, 22.5],
+    ["M9", 119.16, 22.5], ["M9", 159.16, 22.5], ["M9", 199.16, 22.5], ["M9", 209.16, 22.5],
+    ["M9", 249.16, 22.5], ["M9", 289.16, 22.5], ["M9", 299.16, 22.5], ["M9", 19.16, 67.5],
+    ["M9", 29.16, 67.5], ["M9", 69.16, 67.5], ["M9", 109.16, 67.5], ["M9", 119.16, 67.5],
+    ["M9", 159.16, 67.5], ["M9", 199.16, 67.5], ["M9", 209.16, 67.5], ["M9", 249.16, 67.5],
+    ["M9", 289.16, 67.5], ["M9", 299.16, 67.5], ["M9", 19.16, 112.5], ["M9", 29.16, 112.5],
+    ["M9", 69.16, 112.5], ["M9", 109.16, 112.5], ["M9", 119.16, 112.5], ["M9", 159.16, 112.5],
+    ["M9", 199.16, 112.5], ["M9", 209.16, 112.5], ["M9", 249.16, 112.5], ["M9", 289.16, 112.5],
+    ["M9", 299.16, 112.5], ["M9", 19.16, 157.5], ["M9", 29.16, 157.5], ["M9", 69.16, 157.5],
+    ["M9", 109.16, 157.5], ["M9", 119.16, 157.5], ["M9", 159.16, 157.5], ["M9", 199.16, 157.5],
+    ["M9", 209.16, 157.5], ["M9", 249.16, 157.5], ["M9", 289.16, 157.5], ["M9", 299.16, 157.5],
+    ["M9", 19.16, 202.5], ["M9", 29.16, 202.5], ["M9", 69.16, 202.5], ["M9", 109.16, 202.5],
+    ["M9", 119.16, 202.5], ["M9", 159.16, 202.5], ["M9", 199.16, 202.5], ["M9", 209.16, 202.5],
+    ["M9", 249.16, 202.5], ["M9", 289.16, 202.5], ["M9", 299.16, 202.5],
+]
+sources.VSS = [
+    ["M9", 44.16, 45.0], ["M9", 84.16, 45.0], ["M9", 94.16, 45.0], ["M9", 134.16, 45.0],
+    ["M9", 174.16, 45.0], ["M9", 184.16, 45.0], ["M9", 224.16, 45.0], ["M9", 264.16, 45.0],
+    ["M9", 274.16, 45.0], ["M9", 314.16, 45.0], ["M9", 44.16, 90.0], ["M9", 84.16, 90.0],
+    ["M9", 94.16, 90.0], ["M9", 134.16, 90.0], ["M9", 174.16, 90.0], ["M9", 184.16, 90.0],
+    ["M9", 224.16, 90.0], ["M9", 264.16, 90.0], ["M9", 274.16, 90.0], ["M9", 314.16, 90.0],
+    ["M9", 44.16, 135.0], ["M9", 84.16, 135.0], ["M9", 94.16, 135.0], ["M9", 134.16, 135.0],
+    ["M9", 174.16, 135.0], ["M9", 184.16, 135.0], ["M9", 224.16, 135.0], ["M9", 264.16, 135.0],
+    ["M9", 274.16, 135.0], ["M9", 314.16, 135.0], ["M9", 44.16, 180.0], ["M9", 84.16, 180.0],
+    ["M9", 94.16, 180.0], ["M9", 134.16, 180.0], ["M9", 174.16, 180.0], ["M9", 184.16, 180.0],
+    ["M9", 224.16, 180.0], ["M9", 264.16, 180.0], ["M9", 274.16, 180.0], ["M9", 314.16, 180.0],
+]
+
+# Design review fixes taken out one at a time; the run named must fail on each
+[[fault]]
+patch = "tests/faults/lane_weights_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/row_slots_frame_reset.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/width_change_taken.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/window_bank_current.patch"
+fails = "bench:run/test=banks"
+
+[[fault]]
+patch = "tests/faults/config_gate_no_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/error_keeps_running.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/prior_seven_stages.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/no_frame_tag.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/line_mark_ignored.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/pending_stays_valid.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/prior_break_ignored.patch"
+fails = "bench:run/test=malformed"
+
+# Configuration echo against a cut window (interface, Errors)
+[[fault]]
+patch = "tests/faults/echo_keeps_window.patch"
+fails = "bench:run/test=malformed"
+
+# Design review 5 in the four-state run
+[[fault]]
+name = "config_gate_no_reset_fourstate"
+patch = "tests/faults/config_gate_no_reset.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"

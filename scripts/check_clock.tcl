@@ -1,0 +1,110 @@
+# Clock arrival at the port registers, the SRAM clock pins and the lane registers, on a database behind the
+# clock tree (CHECK_DB, default the tree stage), with its parasitics (CHECK_SPEF) or else estimates from the
+# placement. Any failure ends the run with status 1.
+source [file dirname [info script]]/../flow/setup.tcl
+if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) } else { set database $build/6_cts.odb }
+read_db $database
+load_constraints 1
+if {[llength [[ord::get_db_block] getRows]] == 0} { error "$database has no rows" }
+if {[info exists ::env(CHECK_SPEF)]} {
+    read_spef $::env(CHECK_SPEF)
+    puts "parasitics: $::env(CHECK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: estimated from the placement"
+}
+
+set period 941.176
+# Registers on port paths must lie within 5% of the period or 30 ps of the mean, whichever is tighter
+set port_limit [expr {min(0.05 * $period, 30.0)}]
+set sram_limit 30.0
+set failures {}
+proc fail {item message} {
+    lappend ::failures $item
+    puts "FAIL $item: $message"
+}
+
+proc arrival {pin} { get_property $pin arrival_max_rise }
+proc clock_pin {pin} {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    get_pins $inst/CLK
+}
+proc summary {pins} {
+    set values [lmap pin $pins { arrival $pin }]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Every register
+set register_pins [all_registers -edge_triggered -clock_pins]
+if {![llength $register_pins]} { error "no register clock pins in $database" }
+lassign [summary $register_pins] mean earliest latest
+if {$latest <= 0} { fail tree "no clock arrival at any register: the tree is missing or the clock is ideal" }
+puts [format "registers: %d, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    [llength $register_pins] $earliest $latest $mean [expr {$latest - $earliest}]]
+
+# Port registers
+# Input registers end the paths from the input ports; output registers start the paths to the output ports.
+proc port_registers {direction ports} {
+    set found {}
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -from $ports -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -corner slow]
+        foreach path $paths {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            dict set found [get_full_name [clock_pin $pin]] 1
+        }
+    } else {
+        set paths [find_timing_paths -to $ports -path_delay max -group_path_count 20000 -endpoint_path_count 20000 \
+            -corner slow]
+        foreach path $paths {
+            set pin [get_property $path startpoint]
+            if {[get_property $pin is_port]} continue
+            dict set found [get_full_name [clock_pin $pin]] 1
+        }
+    }
+    return [dict keys $found]
+}
+foreach {group direction patterns} {
+    raw_input in {raw_tvalid raw_tdata[*]}
+    prior_input in {prior_tvalid prior_tdata[*]}
+    filt_output out {filt_tvalid filt_tdata[*]}
+    scan_input in {scan_in[*]}
+    scan_output out {scan_out[*]}
+} {
+    set pins [get_pins [port_registers $direction [get_ports $patterns]]]
+    if {![llength $pins]} {
+        fail ports/$group "no register found on the paths of $patterns"
+        continue
+    }
+    lassign [summary $pins] group_mean group_earliest group_latest
+    set worst [expr {max($group_latest - $mean, $mean - $group_earliest)}]
+    set line [format "%s registers: %d, arrival %.1f to %.1f ps, at most %.1f ps from the mean (limit %.1f)" \
+        $group [llength $pins] $group_earliest $group_latest $worst $port_limit]
+    if {$worst > $port_limit} { fail ports/$group $line } else { puts "pass $line" }
+}
+
+# SRAM clock pins against the operand registers of their lanes
+for {set lane 0} {$lane < 9} {incr lane} {
+    set sram [get_pins u_line_buffer.u_sram_[expr {$lane / 3}]_[expr {$lane % 3}].u_ram/clk]
+    set lane_pins [get_pins -hierarchical u_lane_$lane.operand_q*/CLK]
+    if {![llength $sram] || ![llength $lane_pins]} {
+        fail sram/$lane "SRAM clock pin or operand registers of u_lane_$lane not found"
+        continue
+    }
+    lassign [summary $lane_pins] lane_mean lane_earliest lane_latest
+    set sram_arrival [arrival $sram]
+    set difference [expr {$sram_arrival - $lane_mean}]
+    set line [format "SRAM %d clock %.1f ps, u_lane_%d operand registers %.1f to %.1f ps (mean %.1f), difference %+.1f ps (limit %.1f)" \
+        $lane $sram_arrival $lane $lane_earliest $lane_latest $lane_mean $difference $sram_limit]
+    if {abs($difference) > $sram_limit} { fail sram/$lane $line } else { puts "pass $line" }
+}
+
+if {[llength $failures]} {
+    puts "check_clock: [llength $failures] failed"
+    exit 1
+}
+puts "check_clock: passed"
+exit 0
