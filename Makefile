@@ -95,11 +95,15 @@ test-check-clock: cts
 # Everything from synthesis to the hand-off views, then the whole sign-off and the project's own checks. All of
 # them run; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: finish
 	@status=0; \
-	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
+	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
-	for check in ci-flow check-floorplan check-clock; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in ci-flow check-floorplan check-clock scan-shift check-targets; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # Sign-off of constraints and taps on the placed DEF

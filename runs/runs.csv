@@ -1,0 +1,16 @@
+run,date,design,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,cell_area_um2,cells,utilization_pct,sram_to_operand_ps,record
+s1,2026-12-19,stand-in of 13282 cells (not committed),5_place,73.1,0.0,,0.0995,,2226.9,13806,41.7,509.5,placement.rst
+r1,2026-12-19,first RTL synthesis 25140 cells,5_place,55.5,0.0,,,,4290.0,25916,44.3,500.2,placement.rst
+r3,2026-12-19,RTL,5_place,81.7,0.0,,0.0945,,4284.2,25838,47.8,487.1,placement.rst
+r4,2026-12-19,RTL,5_place,18.7,0.0,,,,4283.6,26117,47.8,502.7,placement.rst
+r5,2026-12-19,RTL,5_place,74.7,0.0,,0.0931,,4379.5,26873,48.0,503.4,placement.rst
+r6,2026-12-19,RTL 25507 cells,5_place,52.4,0.0,,0.0918,,4416.4,27142,48.0,512.7,placement.rst
+r7,2026-12-19,RTL 25507 cells (clean rebuild of r6),5_place,52.4,0.0,,0.0918,,4416.4,27142,48.0,512.7,placement.rst
+r8,2026-12-19,RTL,6_cts (SRAM clock buffer at the pin),29.4,0.0,5.5,,,4842.6,30512,48.58,469.0,routing.rst
+r9,2026-12-19,RTL,6_cts (SRAM taps higher in the tree),4.0,0.0,6.2,,,4964.0,31736,48.74,402.8,routing.rst
+r10,2026-12-19,RTL,6_cts (timed SRAM clock repeaters),19.2,0.0,6.8,,,4857.5,30838,48.60,491.1,routing.rst
+r11,2026-12-20,RTL,9_finish,47.0,0.0,7.0,0,0,5073.9,32912,48.89,542.1,routing.rst
+r12,2026-12-20,RTL of 2c60377,9_finish (rst_n buffer; SPEF read back),39.9,0.0,6.1,0,0,5070.7,33008,48.89,517.4,routing.rst
+r13,2026-12-20,RTL of 2c60377,9_finish (grid stacks of four cut columns),45.0,0.0,8.5,0,0,4930.4,31795,48.70,524.7,routing.rst
+r14,2026-12-20,RTL of 2c60377 (flow 2ebbeb0),9_finish (SRAM clock trim in the ECO),45.0,0.0,8.5,0,0,4935.2,31849,48.70,516.2,routing.rst
+s5,2026-12-20,r14 whole sign-off with --record,sign-off,51.2,0.0,7.3,0,0,4935.2,31849,48.70,516.6,routing.rst
