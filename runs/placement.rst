@@ -59,4 +59,18 @@ equivalent to the RTL with ``scan_en`` at 0, where the reference's unknowns from
 3-entry arrays were allowed any value.
 
 Not checked in these runs: the clock tree, routing and hold, scan chains (not stitched), and M8 straps. No
-picture was kept of these placements; runs/routing.rst has one of the routed block.
+picture was kept of these placements; the one below is of the committed flow.
+
+Placement of the committed flow
+-------------------------------
+
+The CI run of commit 7a0420f from a clean clone (about 8 minutes for bench, mutants, flow, equivalence,
+floorplan check and early sign-off) placed the design exactly as run r13 did: WNS +48.2 ps, TNS 0,
+SRAM to operand +529.0 ps, 27,151 cells, 48.0% utilization, SLVT 16.7%, with the scan chains stitched.
+
+.. image:: pictures/ci_place_density.png
+   :width: 600
+
+Placement density of that run: the nine SRAMs on the north edge, the lanes in the channels between the
+facing pairs, the west units' region on the left and the peak stage and egress on the right, the group
+sums in the strip below the bank.

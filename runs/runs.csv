@@ -14,3 +14,4 @@ r12,2026-12-20,RTL of 2c60377,9_finish (rst_n buffer; SPEF read back),39.9,0.0,6
 r13,2026-12-20,RTL of 2c60377,9_finish (grid stacks of four cut columns),45.0,0.0,8.5,0,0,4930.4,31795,48.70,524.7,routing.rst
 r14,2026-12-20,RTL of 2c60377 (flow 2ebbeb0),9_finish (SRAM clock trim in the ECO),45.0,0.0,8.5,0,0,4935.2,31849,48.70,516.2,routing.rst
 s5,2026-12-20,r14 whole sign-off with --record,sign-off,51.2,0.0,7.3,0,0,4935.2,31849,48.70,516.6,routing.rst
+ci1,2026-12-20,commit 7a0420f from a clean clone (CI),5_place,48.2,0.0,,,,4418.8,27151,48.00,529.0,placement.rst
