@@ -48,7 +48,7 @@ Port budgets
   have 533 ps. Both are counted from the mean clock arrival at the registers.
 
 Size
-  The nine SRAMs take 9 x 20.33 x 166.6 = 30,483 um2. The logic was planned at about 50,000 cells
+  The RTL is frozen. The nine SRAMs take 9 x 20.33 x 166.6 = 30,483 um2. The logic was planned at about 50,000 cells
   (39,500 by unit). The first synthesis of the whole RTL gave 25,140 cells with 5,462 registers and
   3,804 um2 of cell area (flow run r1 in runs/), about half the estimate, so the planned size is now
   about 26,000 cells. The tap count stays 3 x 3, the largest setting.
@@ -241,9 +241,12 @@ Floorplan
 ---------
 
 The block is a rectangle, 1.5 wide to 1 high. Utilization counts standard cells, taps and SRAMs over the
-core. With the first synthesis's 3,800 um2 of cells, its scan flops and taps, and 30,483 um2 of SRAM, 46%
-gives a die of 336.96 x 224.64 um (flow run r6), smaller than the 350 x 233 um first planned. The outline is
-fixed from the synthesized scan netlist at RTL freeze.
+core. The outline was fixed at the RTL freeze from the synthesized scan netlist: 25,433 cells with
+4,234.0 um2 of cell area, 276.4 um2 of taps and 30,482.8 um2 of SRAM. At 46% they need a core of about
+75,500 um2. The die is made of steps of 6.48 x 4.32 um, so that rows, sites and the SRAM pins' M4 tracks meet
+its grid and the ratio stays exactly 1.5, with a 2.16 um margin to the core on every side. The nearest step
+gives a die of 343.44 x 228.96 um (78,634 um2) and a core of 339.12 x 224.64 um, at 45.9% (flow run r15).
+Before the freeze, the trial layouts used 336.96 x 224.64 um, sized from the first synthesis without scan.
 
 The SRAMs stand upright (166.6 um tall, 20.33 um wide) along the north edge, in four facing pairs and one
 single. Their pins are all on one long edge, so each pair is one macro and its mirror image, sharing a

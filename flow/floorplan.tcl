@@ -13,8 +13,8 @@ proc snap {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 # synthesized cells A; at 46% the core is (30,483 + A) / 0.46, 1.5 wide to 1 high, and the die adds a 2.16 um
 # margin on each side. The die is made 6.48 j by 4.32 j um, so that rows, sites and the M4 tracks of the SRAM
 # pins meet its grid and the ratio stays exactly 1.5, with the j whose utilization lies nearest to 46%. The first
-# synthesis of the RTL gave A = 3,804 um2, so the core is 74,537 um2 (334 x 223 um); j = 52 gives a die of
-# 336.96 x 224.64 um at 46.8%, and j = 53 one of 343.44 x 228.96 um at 45.0%.
+# synthesis of the RTL gave A = 3,804 um2, so the core is 74,537 um2 (334 x 223 um); j = 52 gave a die of
+# 336.96 x 224.64 um. At the RTL freeze the scan netlist's area sets j instead (flow/settings.tcl).
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -30,6 +30,10 @@ set core_height [expr {sqrt(($sram_area + $cell_area) / ($utilization / 100.0) /
 set steps [expr {int(($core_height + 2 * $core_margin) / 4.32)}]
 if {abs([core_utilization [expr {$steps + 1}]] - $utilization) < abs([core_utilization $steps] - $utilization)} {
     incr steps
+}
+# Since the RTL freeze the outline is fixed from the scan netlist (flow/settings.tcl)
+if {[info exists frozen_die_steps]} {
+    set steps $frozen_die_steps
 }
 set die_width [expr {6.48 * $steps}]
 set die_height [expr {4.32 * $steps}]

@@ -39,6 +39,10 @@ set sdc_file $root/constraints/func.sdc
 # Floorplan
 set utilization 46
 set core_margin 2.16
+# Outline frozen with the RTL: the scan netlist's 4,234.0 um2 of cells, its 276.4 um2 of taps and the SRAMs'
+# 30,482.8 um2 lie at 45.9% of the core of a 343.44 x 228.96 um die (53 steps of 6.48 x 4.32 um), the step
+# nearest to 46%; 52 steps would give 47.7%.
+set frozen_die_steps 53
 set sram_master fakeram7_2048x39
 set west_share 0.67
 set sram_halo 2.0

@@ -15,3 +15,5 @@ r13,2026-12-20,RTL of 2c60377,9_finish (grid stacks of four cut columns),45.0,0.
 r14,2026-12-20,RTL of 2c60377 (flow 2ebbeb0),9_finish (SRAM clock trim in the ECO),45.0,0.0,8.5,0,0,4935.2,31849,48.70,516.2,routing.rst
 s5,2026-12-20,r14 whole sign-off with --record,sign-off,51.2,0.0,7.3,0,0,4935.2,31849,48.70,516.6,routing.rst
 ci1,2026-12-20,commit 7a0420f from a clean clone (CI),5_place,48.2,0.0,,,,4418.8,27151,48.00,529.0,placement.rst
+r15,2026-12-20,frozen RTL of 2c60377 with the frozen outline (clean clone),9_finish,22.7,0.0,8.4,0,0,4908.6,31954,46.85,466.5,freeze.rst
+s6,2026-12-20,r15 whole sign-off with --record (make signoff from a clean clone),sign-off,37.0,0.0,8.2,0,0,4908.6,31954,46.85,466.9,freeze.rst
