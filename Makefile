@@ -8,6 +8,7 @@ include checks.mk
 include views.mk
 include tools/mutant_proof.mk
 include tools/mutant_proof_flat.mk
+include eco/eco.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them
