@@ -96,8 +96,9 @@ test-check-clock: cts
 		grep '^FAIL' $(FLOW_DIR)/bad_clock.log; echo "check_clock failed the bad input, as it must"; \
 	fi
 
-# Everything from synthesis to the hand-off views, then the whole sign-off and the project's own checks. All of
-# them run; the target fails if any of them failed.
+# Everything from synthesis to the hand-off views, then the whole sign-off and the project's own checks, first
+# for the 1.0 database and then for ECO 1 on it, whose views are the hand-off of release 1.1. All of them run;
+# the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -105,7 +106,10 @@ signoff: finish
 	@status=0; \
 	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
-	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets views; do \
+	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for check in eco-signoff eco-checks eco-fourstate eco-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

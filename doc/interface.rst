@@ -108,6 +108,7 @@ word    bits     field
 17      19:12    line width W, 3 to 184
 18      11:0     bin width, in 1/16 mm
 18      27:12    range offset, in mm
+19      11:0     minimum peak height, in filtered counts (from release 1.1; ignored by 1.0)
 others  all      reserved, ignored
 ======= ======== ===============================================================================
 
@@ -117,7 +118,8 @@ the filtered stream in every state of the block, word for word, with its tags un
 latency of 18 cycles. A configuration packet that is cut short is echoed up to its last received word.
 
 At reset the pending bank and both frame banks hold the reset configuration, and the pending bank is valid.
-The reset configuration has all table entries 0, all thresholds 0, W = 184, bin width 0 and range offset 0.
+The reset configuration has all table entries 0, all thresholds 0, W = 184, bin width 0, range offset 0 and
+minimum peak height 0.
 With all tables 0, the filter passes the center pixel's histogram through unchanged.
 
 At every start of frame that the block takes (see Stream states), the frame's settings are chosen:
@@ -212,6 +214,16 @@ Example. Bins 40, 41, 42 at 100, 300, 200 and no higher maximum: b = 41, S3 = 60
 floor((32·100 + 600) / 1200) = 3, so p = 659. With a bin width of 2400 (150 mm) and an offset of 1000 mm,
 depth = 1000 + ((659 · 2400 + 128) >> 8) = 1000 + 6178 = 7178 mm.
 
+From release 1.1, a window whose strongest peak is lower than the minimum peak height of its frame bank is
+sent as no return: its closing word has depth 0 and position 2047. The height compared is out_b of the
+strongest peak, or 0 for an all-zero histogram, and a height equal to the minimum is a return. The bin words,
+the second peak and both flags are sent as for any other window. No peak lies above position 16·95 = 1520,
+so 2047 can't be a return, whereas a depth of 0 can. A minimum of 0 marks no window, and the block then
+behaves exactly as release 1.0. A minimum of 1 marks only all-zero histograms.
+
+Example. With a minimum of 301, the window of the example above (out_41 = 300) is sent with depth 0 and
+position 2047. With a minimum of 300 it is sent with depth 7178 and position 659.
+
 Output packet
 -------------
 
@@ -224,8 +236,8 @@ Closing word (tag 4)
 ====== ================ =================================================================
 bits   field            meaning
 ====== ================ =================================================================
-15:0   depth            depth of the strongest peak, mm
-26:16  position         p, the strongest peak's position in 1/16 bin
+15:0   depth            depth of the strongest peak, mm; 0 for no return
+26:16  position         p, the strongest peak's position in 1/16 bin; 2047 for no return
 33:27  second peak      bin of the second peak
 34     framing error    the window's data was cut by a framing error (see Errors)
 35     missing prior    the temporal tap was missing for some or all of the window

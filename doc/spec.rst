@@ -75,7 +75,8 @@ cycle stage
 14    total, rounding and saturation
 15-17 output delay
 18    output register, first filtered word on the east pins
-46-49 peak stage after the last total (cycle 45): final ranking, centroid, depth
+46-49 peak stage after the last total (cycle 45): final ranking, centroid, depth; from release 1.1 the
+      minimum height compare (47) and the no-return code (49)
 50    closing word in the output register
 ===== ==========================================================================================
 
@@ -190,14 +191,31 @@ second pass. The correction of at most 8/16 bin needs a short signed division (c
 depth an 11 x 12 bit product, rounding and a saturating add (cycle 49). The state of the next window starts
 in cycle 47, so the final stages hold their own copy of the result.
 
+Release 1.1 adds the minimum peak height. The setting gate takes the window's minimum with its bin width and
+range offset in cycle 45, and the divide gate stores whether the final strongest height lies below it
+(``below_q``, cycle 47). That bit follows the position as ``no_return_q`` (cycle 48), and in cycle 49 it
+forces the depth register to 0 and the position register to 2047. So the compare costs one 12-bit comparison
+between registers and one gate in front of each of the 27 output bits, and the latency does not change. An
+all-zero histogram keeps the cleared height 0 of its first word, so it is below every minimum but 0.
+
 Configuration
 -------------
 
-A configuration packet writes the pending bank (596 bits: four 16-entry range tables of 8 bits, four
-12-bit thresholds, the width, the bin width and the range offset) and a valid bit. At each start of frame a
+A configuration packet writes the pending bank (608 bits: four 16-entry range tables of 8 bits, four
+12-bit thresholds, the width, the bin width, the range offset and, from release 1.1, the minimum peak height)
+and a valid bit. At each start of frame a
 valid pending bank is copied into the frame bank that the previous frame does not use. Each window carries
 its frame bank's index from the weight unit to the peak stage, so the last line of a frame, whose windows
 complete during the next frame's first line, is filtered and converted with its own settings.
+
+The depth settings travel with the window in two registers, because the next window's settings arrive before
+this window is finished. The window register takes the frame bank's word 18 (and word 19 from release 1.1)
+at the window start, cycle 1. The peak register takes it from there with the first product, cycle 12, and
+holds it from cycle 13 until the next window's cycle 12, which is this window's cycle 45 or later, since
+windows start at least 33 cycles apart. The peak stage samples it at the edge that ends cycle 45, so this
+path has no cycle to spare, for the minimum exactly as for the bin width. Only a window start can load the
+window register, and after a restart none comes for W + 1 packets, so a cut window followed at once by a
+restart keeps its own settings.
 
 A frame has at least two lines. The bank of frame F is rewritten at the start of frame F + 2, which is at
 least 2W packets after the last window of frame F completed, long after that window has left the peak

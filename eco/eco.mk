@@ -4,13 +4,16 @@
 ECO_DIR := build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
+ECO_TREE := $(ECO_DIR)/tree
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEWS_CHECK := $(ECO_DIR)/views_check
 $(shell mkdir -p $(ECO_FLOW)/synth)
 ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 include tools/eco.mk
 
 ECO_START := $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final/inanga_hdn.spef $(FLOW_DIR)/final/inanga_hdn.def
 
-.PHONY: eco-src eco-synth eco-patch eco-layout
+.PHONY: eco eco-src eco-synth eco-patch eco-layout eco-tree eco-finish eco-checks eco-views eco-signoff
 
 # Patched copy of the RTL and bench
 eco-src:
@@ -43,3 +46,66 @@ eco-layout: eco-patch finish
 eco-fourstate: private SOURCES = $(ECO_SOURCES)
 eco-fourstate: eco-src
 	$(FOURSTATE_CMD)
+
+# Equivalence of the ECO's final routed netlist with the patched RTL, as for 1.0's final netlist
+.PHONY: eco-equivalence
+eco-equivalence: private FLOW_DIR = $(ECO_FLOW)
+eco-equivalence: private EQ_NETLIST = $(ECO_FLOW)/final/inanga_hdn.v
+eco-equivalence: eco-layout
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	$(EQ_REF_CMD)
+	$(EQ_NETLIST_CMD)
+	@$(EQ_JOB_CMD)
+	@$(EQ_CMD)
+
+# The 1.0 stage scripts find their build folder beside their own folder. A copy of them, with constraints and
+# tools linked and build/flow pointing at the ECO's folder, runs them on the ECO's database as they stand.
+eco-tree:
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build && cp -r flow $(ECO_TREE)/
+	@ln -s $(abspath constraints) $(ECO_TREE)/constraints && ln -s $(abspath tools) $(ECO_TREE)/tools
+	@ln -s $(abspath $(ECO_FLOW)) $(ECO_TREE)/build/flow
+
+# Timing views at each corner, each in a session of its own, the GDS and a picture, as the 1.0 finish stage
+eco-finish: private FLOW_DIR = $(ECO_FLOW)
+eco-finish: eco-layout eco-tree
+	$(call stage,9_view_slow,$(ECO_FLOW)/9_final.odb $(ECO_FLOW)/final/inanga_hdn.spef flow/views.tcl $(SETUP) $(SDC),$(call ECO_VIEW_CMD,slow))
+	$(call stage,9_view_fast,$(ECO_FLOW)/9_final.odb $(ECO_FLOW)/final/inanga_hdn.spef flow/views.tcl $(SETUP) $(SDC),$(call ECO_VIEW_CMD,fast))
+	$(call stage,9_gds,$(ECO_FLOW)/final/inanga_hdn.def flow/gds.py,$(GDS_CMD))
+	$(call stage,9_picture,$(ECO_FLOW)/final/inanga_hdn.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(ECO_TREE)/flow/picture.tcl > $(ECO_FLOW)/picture.log 2>&1)
+
+eco: eco-finish
+
+# The project's own checks on the ECO'd block: constraints, macros and supplies, the floorplan on the routed DEF,
+# the clock, the scan shift through every chain and the targets that sign-off does not measure. All run; the target fails if any failed.
+eco-checks: eco-finish
+	@status=0; \
+	CHECK_DB=$(ECO_FLOW)/9_final.odb $(FLOW_CHECK) > $(ECO_FLOW)/check_flow.log 2>&1 || status=1; \
+	grep -h '^FAIL' $(ECO_FLOW)/check_flow.log | cut -c1-160; tail -1 $(ECO_FLOW)/check_flow.log; \
+	$(call FLOORPLAN_CHECK_CMD,$(ECO_FLOW)/final/inanga_hdn.def) > $(ECO_FLOW)/check_floorplan.log 2>&1 || status=1; \
+	grep -h '^FAIL\|^pass\|^check_floorplan' $(ECO_FLOW)/check_floorplan.log | cut -c1-160; \
+	$(call CLOCK_CHECK_CMD,$(ECO_FLOW)/9_final.odb,$(ECO_FLOW)/final/inanga_hdn.spef) > $(ECO_FLOW)/check_clock.log 2>&1 || status=1; \
+	grep -h '^parasitics\|^registers\|^pass\|^FAIL\|^check_clock' $(ECO_FLOW)/check_clock.log; \
+	$(MAKE) --no-print-directory scan-shift FINAL_DIR=$(ECO_FLOW)/final CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-targets FINAL_DIR=$(ECO_FLOW)/final CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO'd block, read back and proved as for 1.0, with a manifest naming the commit
+eco-views: eco-finish
+	@rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
+	cp $(addprefix $(ECO_FLOW)/final/,$(VIEWS_FILES)) $(ECO_VIEWS)/
+	$(call ECO_VIEW_SDC_CMD,func,$(ECO_VIEWS)/inanga_hdn_func.sdc)
+	$(call ECO_VIEW_SDC_CMD,shift,$(ECO_VIEWS)/inanga_hdn_shift.sdc)
+	tclsh flow/views_chains.tcl $(ECO_FLOW)/final/scan_chains.tsv $(ECO_FLOW)/final/scan_chains.txt \
+		$(ECO_VIEWS)/inanga_hdn_scan_chains.tsv
+	@$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_VIEWS) VIEWS_CHECK_DIR=$(ECO_VIEWS_CHECK)
+	@$(MAKE) --no-print-directory eco-equivalence
+	tclsh flow/views_manifest.tcl $(ECO_VIEWS) $(ECO_VIEWS_CHECK) \
+		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
+		$(ASAP7_PLATFORM)/rcx_patterns.rules
+
+# Whole sign-off of the ECO configuration, into its own folder
+ECO_SIGNOFF_OUT := build/signoff_eco1
+eco-signoff: eco-finish
+	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		> $(ECO_FLOW)/signoff.log 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(ECO_FLOW)/signoff.log; exit $$status

@@ -380,9 +380,8 @@ proc nearest_inst {candidates point} {
     return $best
 }
 
-# The link from a flop's output to the next scan input or scan_out: the iterms on the way, first one last
-proc chain_link {flop} {
-    set start [[$flop findITerm QN] getNet]
+# The link from a net to the next scan input or scan_out: the iterms on the way, first one first
+proc chain_link_from {start} {
     set queue [list [list $start {}]]
     set seen {}
     while {[llength $queue]} {
@@ -391,38 +390,66 @@ proc chain_link {flop} {
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { return [list $path $bterm] }
+            if {[string match scan_out* [$bterm getName]]} { return [list $path $bterm port] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list $path $iterm] }
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list $path $iterm flop] }
             if {[regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend queue [list $output [concat $path [list $iterm]]] }
             }
         }
     }
-    error "ECO: no scan chain link from [$flop getName]"
+    error "ECO: no scan chain link from [$start getName]"
 }
+proc chain_link {flop} { chain_link_from [[$flop findITerm QN] getNet] }
+
+# Chains as 1.0 left them, and the length that each must reach so that all stay within one flop of each other
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    while 1 {
+        lassign [chain_link_from $net] path end kind
+        if {$kind eq "port"} break
+        set flop [$end getInst]
+        dict set chain_of $flop $chain
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    dict set chain_length $chain $length
+}
+set total [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $patch_flops]}]
+set room [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set target [expr {$total / 8 + ($chain < $total % 8 ? 1 : 0)}]
+    dict set room $chain [expr {$target - [dict get $chain_length $chain]}]
+    if {[dict get $room $chain] < 0} { error "ECO: chain $chain is already longer than $target" }
+}
+
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set inserted {}
 foreach flop $patch_flops {
     set leaf [[$flop findITerm CLK] getNet]
     set stitched {}
     foreach other [scan_flops_on $leaf] {
-        if {[lsearch -exact $patch_flops $other] < 0 || [lsearch -exact $inserted $other] >= 0} { lappend stitched $other }
+        if {[dict exists $chain_of $other] && [dict get $room [dict get $chain_of $other]] > 0} { lappend stitched $other }
     }
     set behind [nearest_inst $stitched [centre $flop]]
     if {$behind eq {}} {
         set others {}
-        foreach inst [$block getInsts] {
-            if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $patch_flops $inst] < 0} {
-                lappend others $inst
-            }
+        dict for {other chain} $chain_of {
+            if {[dict get $room $chain] > 0} { lappend others $other }
         }
         set behind [nearest_inst $others [centre $flop]]
     }
+    set chain [dict get $chain_of $behind]
+    dict incr room $chain -1
+    dict set chain_of $flop $chain
     set output [[$behind findITerm QN] getNet]
     lassign [chain_link $behind] path end
     # The first cell of the link moves to the new flop if the link is its own all the way; else the new flop
@@ -447,88 +474,79 @@ foreach flop $patch_flops {
         $end connect [[$flop findITerm QN] getNet]
         [$flop findITerm SI] connect $end_net
     }
-    [$flop findITerm SE] connect [[$behind findITerm SE] getNet]
+    [$flop findITerm SE] connect [nearest [leaf_copies $scan_en_net] [centre $flop]]
     lappend inserted $flop
-    puts "ECO scan: [$flop getName] behind [$behind getName]"
+    puts "ECO scan: [$flop getName] on chain $chain behind [$behind getName]"
 }
 global_connect
 
-# Timing repair of the new paths: it may add buffers and size the patch's own cells, but no 1.0 cell changes
-set_dont_touch $start_cells
+# Timing repair of the new paths: it may add buffers and size the patch's own cells, but no 1.0 cell changes.
+# Every 1.0 cell is locked while the new ones are legalized around it, and the nets whose pins changed lose their
+# wires, so that only they are routed again.
+proc repair_and_place {hold_margin} {
+    set_dont_touch $::start_cells
+    repair_design
+    repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+    unset_dont_touch $::start_cells
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_master [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose -report_file_name $::build/eco1_placement.rpt
+}
+proc net_state {} {
+    set state [dict create]
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} { dict set state [$net getName] [net_pins $net] }
+    }
+    return $state
+}
+proc route_changed {before} {
+    set changed 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+        dict set ::rerouted $name 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::drc_report -droute_end_iter $::route_iterations -verbose 1
+    return $changed
+}
+set rerouted [dict create]
+set drc_report $build/eco1_drc.rpt
+
 report_checks -path_delay max -group_path_count 20 -format end -corner slow
 report_checks -path_delay min -group_path_count 40 -format end -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_design
-repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-unset_dont_touch $start_cells
+repair_and_place $hold_margin
+set destroyed [route_changed $start_pins]
 
-# Legalize around the locked 1.0 cells
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_master [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose -report_file_name $build/eco1_placement.rpt
-
-# Counts against the 1.0 layout, and the nets to route again: every net whose pins changed or lie on a cell
-# that moved or changed its cell
-set added 0
-set resized 0
-set moved 0
-set touched_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_master $name]} {
-        incr added
-        lappend touched_cells $inst
-        continue
-    }
-    if {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
-        incr resized
-        lappend touched_cells $inst
-    }
-    if {[dict get $start_location $name] ne [$inst getLocation]} {
-        incr moved
-        puts "ECO moved $name"
-        lappend touched_cells $inst
-    }
-}
-set reroute [dict create]
-foreach inst $touched_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-        dict set reroute $name $net
-    }
-}
-set rerouted 0
-dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-figure eco1_cells_added $added
-figure eco1_cells_removed [llength $removed]
-figure eco1_cells_resized $resized
-figure eco1_cells_moved $moved
-figure eco1_nets_rerouted [dict size $reroute]
-figure eco1_wires_destroyed $rerouted
-global_route -end_incremental
-
-set drc_report $build/eco1_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+# Hold of the new paths on extracted wires
+# The estimates that placed the first hold cells read the short new paths slow: extraction found 1.7 ps, and
+# sign-off 3.0 ps on a path that the flow read at 5.2 ps (runs/eco1.rst). So a second round gives the new
+# paths 10 ps, near the 8.5 ps that 1.0 has. The 1.0 nets are held as they are, so that its endpoints keep
+# their routes.
+set eco_hold_margin 10
+load_extracted $build/eco1_routed.spef
+puts [format "ECO hold after the first route: %.1f ps" [worst_slack -min -corner fast]]
+set start_nets [get_nets [dict keys $start_pins]]
+set before [net_state]
+global_route -start_incremental
+set_dont_touch $start_nets
+repair_and_place $eco_hold_margin
+unset_dont_touch $start_nets
+incr destroyed [route_changed $before]
 check_antennas
 set violations 0
 if {[file exists $drc_report]} {
@@ -536,6 +554,30 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^violation type} [read $channel]]
     close $channel
 }
+
+# Counts against the 1.0 layout
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILL* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
+    if {![dict exists $start_master $name]} {
+        incr added
+        continue
+    }
+    if {[dict get $start_master $name] ne [[$inst getMaster] getName]} { incr resized }
+    if {[dict get $start_location $name] ne [$inst getLocation]} {
+        incr moved
+        puts "ECO moved $name"
+    }
+}
+figure eco1_cells_added $added
+figure eco1_cells_removed [llength $removed]
+figure eco1_cells_resized $resized
+figure eco1_cells_moved $moved
+figure eco1_nets_rerouted [dict size $rerouted]
+figure eco1_wires_destroyed $destroyed
 figure eco1_drc_count $violations
 
 # Fill, the final database and the views that come from it, as the 1.0 finish stage writes them

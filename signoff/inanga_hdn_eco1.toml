@@ -14,6 +14,18 @@ gds = "build/eco1/flow/final/inanga_hdn.gds"
 start = "build/flow/final/inanga_hdn.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 is a functional change on the released 1.0 database"
+# The clock tree gains sinks and no buffer: the 74 new flip-flops of the minimum peak height hang on existing
+# leaves of their gates' trees, and the pending bank's word 19 gets its own clock gate, as words 0 to 18 have
+except = [
+    "u_config.g_pending?19?.*",
+    "u_config.g_frame?0?.word19_q*",
+    "u_config.g_frame?1?.word19_q*",
+    "u_config.window_minimum_q*",
+    "u_config.peak_minimum_q*",
+    "u_peak_stage.minimum_q*",
+    "u_peak_stage.below_q*",
+    "u_peak_stage.no_return_q*",
+]
 
 [[mode]]
 name = "func"
