@@ -379,5 +379,57 @@ The units connect as follows, with cycles as in the pipeline table:
   raw select and forced zero (cycles 10 to 41), prior break (cycle 10 + k).
 * lane outputs: three 20-bit products, cycle 12 + j.
 * accumulate outputs: three 12-bit bins with valid, first and last word marks, cycle 14 + j.
-* peak stage inputs: the totals, and the window's bin width and range offset in cycle 45.
+* peak stage inputs: the totals, and the window's bin width, range offset and (from release 1.1) minimum
+  peak height in cycle 45.
 * peak stage outputs, cycle 49: depth, position and second peak, with a valid strobe.
+
+ECO 1: minimum peak height
+--------------------------
+
+Release 1.1 adds the minimum peak height as a functional ECO on the routed 1.0 database, which stays as it
+was released. The RTL, model and bench changes stand in eco/ as patches that make applies to a copy under
+build/eco1/src. The 1.0 sources, constraints and layout scripts are not edited, so ``make`` still rebuilds
+the 1.0 database, and the ECO stage (eco/layout.tcl) starts from its final database.
+
+The patch adds 74 flip-flops and one clock gate:
+
+============================================ ====== ========== =======================================
+register                                     bits   clock gate next value
+============================================ ====== ========== =======================================
+``u_config.g_pending[19].g_minimum.field_q`` 12     own, new   configuration data, 0 at reset
+``u_config.g_frame[b].word19_q``             2 x 12 frame bank pending word 19, 0 at reset
+``u_config.window_minimum_q``                12     window     frame bank word 19 of the window's bank
+``u_config.peak_minimum_q``                  12     peak       window minimum
+``u_peak_stage.minimum_q``                   12     setting    peak minimum
+``u_peak_stage.below_q``                     1      divide     strongest height < minimum
+``u_peak_stage.no_return_q``                 1      correct    ``below_q``
+============================================ ====== ========== =======================================
+
+Synthesis of the patched copy restructures logic far from the change, so the cones of existing registers
+can't be matched by structure (2,477 register inputs differ in their gates). The ECO therefore takes from
+the new netlist only what 1.0 lacks: the new registers with their input cones, down to registers, clock gates
+and ports that the layout already has (120 logic cells). The two changed fields keep their 1.0 input logic,
+which holds the depth multiplier, and get one gate in front of each D pin: an AND with the inverted
+``no_return_q`` for the 16 depth bits and an OR with ``no_return_q`` for the 11 position bits. The
+equivalence checker proves the result equal to the patched RTL.
+
+The new flip-flops are scan flip-flops. Each joins a chain behind a flip-flop on its own clock leaf, on a chain
+that is still short, so that the eight chains stay within one flop of each other (5,537 flops: one chain of
+693 and seven of 692). Each clock pin joins the nearest leaf net of its own gate's tree, and the new gate the
+nearest leaf of the clock root, so no clock buffer is added, moved or resized. Every 1.0 cell is locked while
+the new cells are legalized, timing repair may change no 1.0 cell, and only nets whose pins changed lose their
+wires before the incremental route.
+
+The ECO's own targets are goals of its sign-off configuration:
+
+* cells moved, resized and removed: 0. No 1.0 cell needs to change for the patch. The three repair
+  buffers that the 1.0 closing note named as driving nothing are not in the database rebuilt from 1.0's
+  sources (runs/eco1.rst), so nothing is removed.
+* cells added: at most 400. The patch has 223 cells (74 flip-flops, a clock gate, 120 cone cells, 27 output
+  gates and one inverter). The minimum crosses the block from the configuration banks in the west to the peak
+  stage in the east, about 300 um for each of its 12 bits, which at the 320 ps slew limit needs two or three
+  repeaters a bit, and ``no_return_q`` drives 28 loads: about 40 buffers. The new register-to-register paths
+  between the configuration banks' gated leaves need hold cells as their word-18 neighbours do, about 40
+  to 60. That makes about 310, and the goal allows a quarter more.
+* nets routed again: at most 600. Every added cell brings one new net, and each of the 48 taps on 1.0 nets,
+  the 74 chain splices and the 27 gated D pins changes one 1.0 net.

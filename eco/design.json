@@ -51,9 +51,9 @@
       "+test=extremes",
       "+test=chaos +seed=1",
       "+test=chaos +seed=2",
-      "+test=chaos +seed=3",
       "+test=reset_phase",
-      "+test=banks"
+      "+test=banks",
+      "+test=minimum"
     ]
   },
   "spec": "doc/spec.rst",

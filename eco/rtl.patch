@@ -1,7 +1,16 @@
-diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
---- a/rtl/hdn_config.sv	2026-12-20 08:21:32.547910879 +0000
-+++ b/rtl/hdn_config.sv	2026-12-20 08:21:41.326849991 +0000
-@@ -33,7 +33,8 @@
+--- a/rtl/hdn_config.sv
++++ b/rtl/hdn_config.sv
+@@ -3,7 +3,8 @@
+ // A configuration packet writes the pending bank word by word and marks it valid after its last word.
+ // At every start of frame a valid pending bank is copied into the frame bank that the running frame
+ // does not use. Every window selects its frame's bank for the weight tables in its first cycle and
+-// keeps its own copy of the bin width and range offset, so a later bank copy can't reach its depth.
++// keeps its own copy of the bin width, range offset and minimum peak height, so a later bank copy can't
++// reach its depth.
+ 
+ module hdn_config
+   import hdn_pkg::*;
+@@ -33,7 +34,8 @@
    output logic [3:0][15:0][7:0]  range_table,
    output logic [3:0][11:0]       threshold,
    output logic [11:0]            bin_width,
@@ -11,7 +20,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
  );
  
    localparam logic [19:0] RESET_WORD17 = {RESET_WIDTH, 12'd0};
-@@ -43,6 +44,7 @@
+@@ -43,6 +45,7 @@
    logic [35:0]       pending_word16;
    logic [19:0]       pending_word17;
    logic [27:0]       pending_word18;
@@ -19,7 +28,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
    logic              pending_valid_q;
    logic [7:0]        width_field;
    logic              width_legal;
-@@ -93,7 +95,7 @@
+@@ -93,7 +96,7 @@
        end
  
        assign pending_word17 = field_q;
@@ -28,7 +37,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
        logic [27:0] field_q;
  
        always_ff @(posedge word_clk) begin
-@@ -105,6 +107,18 @@
+@@ -105,6 +108,18 @@
        end
  
        assign pending_word18 = field_q;
@@ -47,7 +56,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
      end
    end
  
-@@ -130,6 +144,7 @@
+@@ -130,6 +145,7 @@
    logic [1:0][35:0]       frame_word16;
    logic [1:0][19:0]       frame_word17;
    logic [1:0][27:0]       frame_word18;
@@ -55,7 +64,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
    logic                   current_bank_q;
    logic                   bank_switch;
  
-@@ -149,6 +164,7 @@
+@@ -149,6 +165,7 @@
      logic [35:0]       word16_q;
      logic [19:0]       word17_q;
      logic [27:0]       word18_q;
@@ -63,7 +72,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
  
      always_ff @(posedge bank_clk) begin
        if (rst) begin
-@@ -156,11 +172,13 @@
+@@ -156,11 +173,13 @@
          word16_q <= '0;
          word17_q <= RESET_WORD17;
          word18_q <= '0;
@@ -77,7 +86,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
        end
      end
  
-@@ -168,6 +186,7 @@
+@@ -168,6 +187,7 @@
      assign frame_word16[bank] = word16_q;
      assign frame_word17[bank] = word17_q;
      assign frame_word18[bank] = word18_q;
@@ -85,7 +94,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -198,6 +217,8 @@
+@@ -198,6 +218,8 @@
    // depth settings: taken at the window start, handed to the peak stage with the first product
    logic [27:0] window_depth_q;
    logic [27:0] peak_depth_q;
@@ -94,7 +103,7 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
    logic        window_clk;
    logic        peak_clk;
  
-@@ -217,13 +238,16 @@
+@@ -217,13 +239,16 @@
  
    always_ff @(posedge window_clk) begin
      window_depth_q <= frame_word18[window_bank];
@@ -111,9 +120,8 @@ diff -ruN a/rtl/hdn_config.sv b/rtl/hdn_config.sv
 +  assign minimum_height = peak_minimum_q;
  
  endmodule
-diff -ruN a/rtl/hdn_peak_stage.sv b/rtl/hdn_peak_stage.sv
---- a/rtl/hdn_peak_stage.sv	2026-12-20 08:21:32.548661897 +0000
-+++ b/rtl/hdn_peak_stage.sv	2026-12-20 08:21:46.806068270 +0000
+--- a/rtl/hdn_peak_stage.sv
++++ b/rtl/hdn_peak_stage.sv
 @@ -4,7 +4,8 @@
  // network ranks the new maxima against the two held ones. The strongest keeps the numerator and
  // denominator of its centroid, so that after the last word a short restoring division, a multiply and
@@ -188,9 +196,8 @@ diff -ruN a/rtl/hdn_peak_stage.sv b/rtl/hdn_peak_stage.sv
      second_peak_out_q <= second_peak_q;
    end
  
-diff -ruN a/rtl/hdn_pkg.sv b/rtl/hdn_pkg.sv
---- a/rtl/hdn_pkg.sv	2026-12-20 08:21:32.548779027 +0000
-+++ b/rtl/hdn_pkg.sv	2026-12-20 08:21:41.326049419 +0000
+--- a/rtl/hdn_pkg.sv
++++ b/rtl/hdn_pkg.sv
 @@ -29,7 +29,7 @@
    localparam int LANES          = 10;
  
@@ -200,9 +207,8 @@ diff -ruN a/rtl/hdn_pkg.sv b/rtl/hdn_pkg.sv
    localparam int TABLE_WORDS        = 16;
    localparam int WIDTH_MIN          = 3;
    localparam int WIDTH_MAX          = 184;
-diff -ruN a/rtl/inanga_hdn.sv b/rtl/inanga_hdn.sv
---- a/rtl/inanga_hdn.sv	2026-12-20 08:21:32.549101271 +0000
-+++ b/rtl/inanga_hdn.sv	2026-12-20 08:21:41.326501477 +0000
+--- a/rtl/inanga_hdn.sv
++++ b/rtl/inanga_hdn.sv
 @@ -108,6 +108,7 @@
    logic [3:0][11:0]      threshold;
    logic [11:0]           bin_width;

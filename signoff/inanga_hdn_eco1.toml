@@ -17,9 +17,9 @@ reason = "ECO 1 is a functional change on the released 1.0 database"
 # The clock tree gains sinks and no buffer: the 74 new flip-flops of the minimum peak height hang on existing
 # leaves of their gates' trees, and the pending bank's word 19 gets its own clock gate, as words 0 to 18 have
 except = [
-    "u_config.g_pending?19?.*",
-    "u_config.g_frame?0?.word19_q*",
-    "u_config.g_frame?1?.word19_q*",
+    "u_config.g_pending*19*.g_minimum.field_q*",
+    "u_config.g_pending*19*.u_gate.u_icg",
+    "u_config.g_frame*.word19_q*",
     "u_config.window_minimum_q*",
     "u_config.peak_minimum_q*",
     "u_peak_stage.minimum_q*",
@@ -34,6 +34,27 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The ECO's own targets, derived in the specification (ECO 1)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
 
 # Port budgets that the specification leaves to the implementation: the scan ports in both modes, and the
 # streams in shift mode, which keep their functional budgets
@@ -192,3 +213,20 @@ build = "make eco-src"
 patch = "tests/faults/config_gate_no_reset.patch"
 command = "make eco-fourstate"
 says = "FOURSTATE FAIL"
+
+# ECO 1 rules taken out of the patched copy, one at a time. A fault's patch is applied before its build, so
+# the build makes the copy again and plants the patch in the new copy.
+[[fault]]
+build = "make eco-src && patch -d build/eco1/src -p4 --batch < tests/faults/eco1_minimum_current_bank.patch"
+patch = "tests/faults/eco1_minimum_current_bank.patch"
+fails = "bench:run/test=minimum"
+
+[[fault]]
+build = "make eco-src && patch -d build/eco1/src -p4 --batch < tests/faults/eco1_minimum_equal_no_return.patch"
+patch = "tests/faults/eco1_minimum_equal_no_return.patch"
+fails = "bench:run/test=minimum"
+
+[[fault]]
+build = "make eco-src && patch -d build/eco1/src -p4 --batch < tests/faults/eco1_minimum_no_copy.patch"
+patch = "tests/faults/eco1_minimum_no_copy.patch"
+fails = "bench:run/test=minimum"
