@@ -138,6 +138,89 @@ Findings
      - Configuration packets are echoed in every state; only pixel output waits for a start of frame.
      - reset and malformed runs (echo after reset and after an error)
 
+ECO 1: minimum peak height
+--------------------------
+
+The plan of ECO 1 (the change, the specification's new text, the compare in the peak stage's pipeline, the banks,
+and the scan and clock hook-up) was reviewed against the requirements before the patch was written. The
+reviewer worked a minimum changed between frames while the old frame's windows complete, a cut window, a
+missing or broken prior, an all-zero histogram, minimums of 4095 and 1, and a reset in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan put an OR with the no-return flag after the reset logic of ``position_out_q``, so a reset with
+       the flag set would load 2047 where the RTL loads 0.
+     - serious as stated
+     - None needed: the peak stage's output registers have no reset in 1.0, since every window loads them
+       before they are used, so the OR in front of the D pin is exactly the patched RTL. The interface now says
+       which registers are reset.
+     - equivalence of the final ECO netlist with the patched RTL; four-state run of the patched RTL
+   * - E2
+     - A new flip-flop put into a chain between two flops of other clock leaves, and the new functional paths,
+       had no timing step, so a hold miss in shift or at FF could remain.
+     - serious
+     - Each new flop joins its chain behind a flop on its own clock leaf and takes over that flop's link, so
+       1.0's hold cells stay in front of the next flop. Setup and hold of the new paths are repaired before the
+       route and again on extracted wires, to 10 ps of hold.
+     - sign-off slack in func and shift at SS and FF; scan shift simulation of every chain
+   * - E3
+     - The plan gave the peak copy's load as cycle 10 in one place and 12 in another. At cycle 10, two windows
+       33 cycles apart would give the first the second's minimum.
+     - minor
+     - The specification gives cycle 12, held from cycle 13 to the next window's cycle 12, sampled at the end
+       of cycle 45.
+     - minimum run, cases b1 and b2 (pixels (1, 0) and (1, 1) back to back across a minimum change); fault
+       eco1_minimum_no_copy
+   * - E4
+     - A cut window followed at once by a restart might reload the window's settings before its closing word.
+     - minor
+     - None needed: the window register loads only at the start of a window that will be sent, and a restart
+       sends none for W + 1 packets. The specification says so.
+     - minimum run, cases f1 and f2 (restart into a bank with another minimum and bin width)
+   * - E5
+     - New flops joining the nearest chain would lengthen a few chains by 20 to 40 flops and break the balanced
+       chains.
+     - minor
+     - Each new flop joins a chain that is still short: one chain of 693 flops and seven of 692.
+     - floorplan check on the routed ECO block; scan shift simulation
+   * - E6
+     - The plan did not say where the new clock gate's test enable goes; at 0 the twelve word-19 flops would
+       not shift.
+     - minor
+     - The test enable is on ``scan_en``, at the nearest leaf of its buffer tree.
+     - scan shift simulation through the chains that hold the word-19 flops
+   * - E7
+     - Legalization on a database that holds fill finds no free site.
+     - minor
+     - The ECO removes fill and decaps first and fills again after routing.
+     - ECO run; sign-off placement, DRC and LVS
+   * - E8
+     - The plan had no sign-off configuration of its own.
+     - minor
+     - signoff/inanga_hdn_eco1.toml: the same limits, the patched design, a [frozen] table on 1.0's final
+       layout and the ECO's goals.
+     - make eco-signoff
+   * - E9
+     - The verification plan left out cases that the plan itself claims: minimum 1 and 4095, a cut window,
+       missing and broken priors, cut configuration packets, and E3 and E4.
+     - minor
+     - Named cases a to g of the minimum run.
+     - minimum run, which fails a case that saw no window of the kind it must produce
+   * - E10
+     - Wording: no position exceeds 1520, a height of 4095 needs no saturation, a depth of 0 is also a return,
+       and a host that leaves garbage in word 19 now changes the output.
+     - editorial
+     - Fixed in the interface document and the integration notes.
+     - none
+
 Noted without a fault
 ---------------------
 

@@ -354,7 +354,9 @@ Requests that meet
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. All registers are reset synchronously by its output.
+``rst_n`` passes a two-flop synchronizer. Its output resets synchronously every control register and every
+register that drives a port. Data registers that every window loads before it uses them, such as the peak
+stage's depth and position, have no reset.
 
 * If ``rst_n`` is sampled low at rising edge t (and was high at edge t − 1), the block is reset from edge
   t + 2 on. Transfers sampled at edges t and t + 1 are lost. ``filt_tvalid`` is 0 in the cycles after edge
