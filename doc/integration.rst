@@ -2,7 +2,24 @@ Integration notes
 =================
 
 Inanga-HDN is delivered as a routed flat block on ASAP7. These notes add what chip integration needs
-beyond the interface document.
+beyond the interface document. They describe release 1.1, which is ECO 1 (the minimum peak height) made on
+the routed database of release 1.0.
+
+Changes from release 1.0
+------------------------
+
+* Configuration word 19 is no longer ignored. Its bits 11:0 are the minimum peak height, and bits 35:12 stay
+  reserved. A host that sends anything but 0 there changes the output, so every configuration packet must
+  now carry the intended minimum. A minimum of 0 gives exactly the output of release 1.0.
+* A closing word with position 2047 and depth 0 means no return. The post-processor must read the position,
+  not the depth, since a depth of 0 is also a valid return.
+* The ports, pins, outline, abstract, supply pins and clock tree are those of release 1.0. The tree's
+  buffers are unchanged, and the 74 new flip-flops hang on its leaves.
+* The scan chains are longer and their order changed: chain 0 has 693 flip-flops and the others 692
+  (5,537 in all), and every chain's output is now the complement of its input. Scan patterns of 1.0 must
+  be generated again from the new chain table.
+* The netlist, SPEF, timing views and GDS are new. They come from ``make eco-views``, in
+  ``build/eco1/views``. ``make views`` still builds the views of release 1.0 in ``build/views``.
 
 Neighbors
 ---------
@@ -92,18 +109,19 @@ Reset and scan
 edges after ``rst_n`` is sampled low, and the first transfer that it accepts after reset is the one sampled
 two edges after ``rst_n`` is sampled high (see the interface document, Reset). The block must be reset after
 power-up. ``scan_en`` high selects shift, at a 10 ns clock. Eight chains run from ``scan_in[i]`` to
-``scan_out[i]`` through every flip-flop but the synchronizer's first stage, 682 flip-flops in chain 0 and
-683 in each of the others (5,463 in all). A chain's output is the complement of its input where the table
-says so (ASAP7's scan flip-flop has only an inverting output). ``make scan-shift`` simulates a shift through
+``scan_out[i]`` through every flip-flop but the synchronizer's first stage, 693 flip-flops in chain 0 and
+692 in each of the others (5,537 in all). A chain's output is the complement of its input where the table
+says so (ASAP7's scan flip-flop has only an inverting output), which in release 1.1 is every chain. ``make scan-shift`` simulates a shift through
 every chain of the final netlist.
 
 Views
 -----
 
-``make views`` collects the hand-off views of the finished block in ``build/views``. It reads each of them
-back in a fresh tool session (``make check-views``) and proves the final netlist equal to the RTL with
-``scan_en`` held at 0 (``make equivalence-final``). Only then does it write ``build/views/MANIFEST.rst``,
+``make eco-views`` collects the hand-off views of release 1.1 in ``build/eco1/views``. It reads each of them
+back in a fresh tool session (``make check-views`` on that folder) and proves the final netlist equal to the
+patched RTL with ``scan_en`` held at 0 (``make eco-equivalence``). Only then does it write ``MANIFEST.rst``,
 which repeats the table below with the commit that every file came from and lists what was read back.
+``make views`` does the same for release 1.0 in ``build/views``.
 
 ==============================  ===========================================  ===========  =======================
 File                            Contents                                     Mode         Corner

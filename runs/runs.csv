@@ -25,3 +25,8 @@ ci2,2026-12-20,commit 3d4fd45 from a clean clone (CI; 7 min 26 s),5_place,54.8,0
 s8,2026-12-20,make signoff --record from a clean checkout of 3d4fd45,sign-off,47.4,0.0,8.5,0,0,4931.6,31631,46.76,519.3,closure.rst
 s9,2026-12-20,release 1.0: make signoff --record from a clean checkout of 5796171 (41 min),sign-off,47.4,0.0,8.5,0,0,4931.6,31631,46.76,519.3,release_1_0.rst
 ci3,2026-12-20,commit 818c672 from a clean clone (CI; 6 min 14 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_0.rst
+e1,2026-12-20,ECO 1 stage: repair resized 1.0 cells (failed legalization),eco_place,,,,,,,,,,eco1.rst
+e2,2026-12-20,ECO 1 stage: estimates on all nets and padded hold (846 cells added),eco_route,,,,,0,,,,,eco1.rst
+e3,2026-12-20,ECO 1 stage: 284 cells added; chains unbalanced (floorplan check failed),eco_route,40.6,0.0,3.9,,0,4975.3,31915,46.82,,eco1.rst
+e4,2026-12-20,ECO 1 stage: balanced chains and a second hold round; sign-off t1,sign-off,47.1,0.0,3.0,,0,4977.3,31936,46.82,,eco1.rst
+e5,2026-12-20,ECO 1 stage: 10 ps hold on new paths; sign-off t2,sign-off,47.1,0.0,8.5,,0,4977.9,31944,46.82,519.0,eco1.rst
