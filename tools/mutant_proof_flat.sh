@@ -1,6 +1,7 @@
 #!/bin/sh
 # RTL mutant against the RTL on the whole flattened block, from reset, in eqcheck
-# Usage: mutant_proof_flat.sh PATCH FOLDER THREADS, with SOURCES and LIBS in the environment
+# Usage: mutant_proof_flat.sh PATCH FOLDER THREADS, with SOURCES and LIBS in the environment; SOURCE_ROOT names
+# the folder that holds the rtl/ to mutate (the checkout's own by default, build/eco1/src for the patched copy)
 set -eu
 patch_file=$1
 threads=$3
@@ -11,9 +12,10 @@ top=inanga_hdn
 hints=tools/hints/$(basename "$patch_file" .patch).lec
 
 # Mutated copy of the sources
-mkdir -p "$folder/copy" "$folder/golden" "$folder/mutant" "$folder/hints"
-cp -r rtl "$folder/copy/"
-patch -s -p1 -d "$folder/copy" < "$patch_file"
+root=${SOURCE_ROOT:-.}
+mkdir -p "$folder/copy/$root" "$folder/golden" "$folder/mutant" "$folder/hints"
+cp -r "$root/rtl" "$folder/copy/$root/"
+patch -s -p1 -d "$folder/copy/$root" < "$patch_file"
 if [ -f "$hints" ]; then
     cp "$hints" "$folder/hints/hints.lec"
 fi
