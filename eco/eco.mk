@@ -109,3 +109,26 @@ eco-signoff: eco-finish
 	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		> $(ECO_FLOW)/signoff.log 2>&1; status=$$?; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(ECO_FLOW)/signoff.log; exit $$status
+
+# The sign-off draw's one survivor on the patched RTL (mutant 102, last_delay_q without its reset), proved as
+# for 1.0 on the whole block; and the same proof must find the difference of a mutant that changes the output
+.PHONY: eco-mutant-proof eco-test-mutant-proof
+ECO_MUTANT_DIR := $(ECO_DIR)/mutant_proof_flat
+eco-mutant-proof: private SOURCES = $(ECO_SOURCES)
+eco-mutant-proof: eco-src
+	@mkdir -p $(ECO_MUTANT_DIR)
+	@export SOURCE_ROOT=$(ECO_SRC); \
+		$(call MUTANT_FLAT_CMD,$(MUTANT_FLAT_PATCH),$(ECO_MUTANT_DIR)/$(basename $(notdir $(MUTANT_FLAT_PATCH)))); \
+		exit $$status
+
+eco-test-mutant-proof: private SOURCES = $(ECO_SOURCES)
+eco-test-mutant-proof: eco-src
+	@mkdir -p $(ECO_MUTANT_DIR)
+	@export SOURCE_ROOT=$(ECO_SRC); \
+		$(call MUTANT_FLAT_CMD,$(MUTANT_FLAT_BAD_PATCH),$(ECO_MUTANT_DIR)/bad); \
+		if [ $$status -eq 1 ] && grep -q 'on the whole block: exit 1' $(ECO_MUTANT_DIR)/bad.log; then \
+			echo "the flat mutant proof failed the mutant that changes the output, as it must"; \
+		else \
+			echo "the flat mutant proof did not fail the mutant that changes the output (exit $$status)"; \
+			tail -5 $(ECO_MUTANT_DIR)/bad.log; exit 1; \
+		fi
