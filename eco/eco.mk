@@ -72,6 +72,7 @@ eco-finish: eco-layout eco-tree
 	$(call stage,9_view_fast,$(ECO_FLOW)/9_final.odb $(ECO_FLOW)/final/inanga_hdn.spef flow/views.tcl $(SETUP) $(SDC),$(call ECO_VIEW_CMD,fast))
 	$(call stage,9_gds,$(ECO_FLOW)/final/inanga_hdn.def flow/gds.py,$(GDS_CMD))
 	$(call stage,9_picture,$(ECO_FLOW)/final/inanga_hdn.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(ECO_TREE)/flow/picture.tcl > $(ECO_FLOW)/picture.log 2>&1)
+	$(call stage,eco1_picture,build/flow/final/inanga_hdn.def $(ECO_FLOW)/final/inanga_hdn.def eco/picture.py,python3 eco/picture.py build/flow/final/inanga_hdn.def $(ECO_FLOW)/final/inanga_hdn.def $(ECO_FLOW)/excerpts/eco1_cells.png 2)
 
 eco: eco-finish
 
