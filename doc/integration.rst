@@ -65,16 +65,16 @@ Clock insertion and skew
 ------------------------
 
 The block has its own clock tree from ``clk``. The chip balances its clock to the block's mean arrival at
-the registers, which is also the reference of the port budgets above. Figures of the whole sign-off run
-s9 on the routed block:
+the registers, which is also the reference of the port budgets above. Figures of the whole sign-off of the
+ECO configuration in run s11 on the routed block of release 1.1 (1.0's, from run s9, in brackets):
 
-=============================================== ============== ==============
-item                                            SS             FF
-=============================================== ============== ==============
-mean clock arrival at the registers, from clk   341.6 ps       205.1 ps
-port registers, worst distance from the mean    14.2 ps        11.2 ps
-skew over all registers                         51.7 ps        not reported
-=============================================== ============== ==============
+=============================================== ===================== =====================
+item                                            SS                    FF
+=============================================== ===================== =====================
+mean clock arrival at the registers, from clk   341.8 ps (341.6 ps)   205.3 ps (205.1 ps)
+port registers, worst distance from the mean    14.0 ps (14.2 ps)     11.1 ps (11.2 ps)
+skew over all registers                         48.7 ps (51.7 ps)     not reported
+=============================================== ===================== =====================
 
 The SRAM clock pins hang on the register tree, within 15 ps of the operand registers of their lanes.
 
@@ -89,7 +89,8 @@ straps join every M9 strap of a net above the SRAM bank, so the chip may feed th
 Sign-off assumes that the chip's bumps lie on a 45 um grid, with VDD at (22.5 + 45 i, 22.5 + 45 j) um and
 VSS at (45 + 45 i, 45 + 45 j) um from the block's origin. Each bump is a 16 um pad that lands on the one or
 two M9 straps beneath it (55 VDD and 40 VSS points). With ideal bumps the block's static drop is 1.57% on
-VDD (11.0 mV) and 1.77% on VSS (12.4 mV), against the 3% that the specification allows the block. The
+VDD (11.0 mV) and 1.77% on VSS (12.4 mV) in release 1.1 as in 1.0 (run s11), against the 3% that the
+specification allows the block. The
 chip's grid and package drop add to it, so the chip must budget them on top. The chip must also place the
 block so that its bumps fall as assumed, or check the drop again.
 
@@ -178,6 +179,6 @@ What is not delivered or not checked
   the cells' pins and takes the SRAMs as black boxes with their LEF pins.
 * Antennas. The kit has no antenna rules, so no antenna check was made.
 * Dynamic drop and electromigration. Only the static drop at the sustained run's power was checked.
-* Open items. signoff/pending is empty. The two mutants that survive the sign-off draw, which its bars
-  allow, are proved to change no output (runs/mutant_lead_first.rst, runs/mutant_last_delay.rst), the
-  second with ``scan_en`` held at 0 and each clock gate read as the enable of its flip-flops.
+* Open items. signoff/pending is empty. The one mutant that survives the sign-off draw of release 1.1,
+  which its bars allow, is proved to change no output (``make eco-mutant-proof``, runs/eco1.rst), with
+  ``scan_en`` held at 0 and each clock gate read as the enable of its flip-flops.

@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Built and signed off from commit 7e17b4d (run s11: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout, which rebuilds 1.0, makes ECO 1 on it, and signs off, checks and builds the views of both). The
+commit that carries these notes adds only run records and documents to it.
+
+Inanga-HDN 1.1 adds a minimum peak height (configuration word 19, bits 11:0). A window whose strongest peak
+is lower than the minimum of its frame's bank is sent with depth 0 and position 2047 (no return). With a
+minimum of 0 the block sends exactly what 1.0 sends. The change is ECO 1 on the released 1.0 database: 313
+cells added, none removed, resized or moved, 465 nets routed again, and the pins, outline, placement and
+clock tree of 1.0 unchanged.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, 30 checks passed, 4 not applicable
+setup at SS, func / shift                +47.1 ps / +528.7 ps
+hold at FF, both modes                   +8.5 ps
+static drop, VDD / VSS                   1.57% / 1.77%
+SRAM read data to lane operand           +519.3 ps (estimate)
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              25,019 / 31,944
+utilization, routed                      46.82%
+SLVT share                               15.83%
+power on the sustained run               65.2 mW, 54.2 mW of it the SRAMs
+mutants caught, all / control            30 of 30 / 19 of 20
+scan chains                              one of 693 flops and seven of 692
+======================================== ============================================
+
+Changes for integration (doc/integration.rst): word 19 is no longer ignored, position 2047 marks no
+return, the scan chains are longer and every chain's output is inverted, and the netlist, SPEF, timing views
+and GDS are new. Ports, pins, abstract and supply pins are those of 1.0.
+
+Open items of 1.1:
+
+* The one mutant that survives the sign-off draw (within its bars) is 1.0's ``last_delay_q`` without its
+  reset, proved on the patched block with ``make eco-mutant-proof`` outside the release run.
+* The chaos run with seed 3 runs on 1.0 but not on the patched design, since sign-off allows twelve bench
+  runs and the minimum run took its place.
+* As for 1.0: the SRAM has only a typical timing view, the GDS holds empty SRAM cells, LVS takes the SRAMs
+  as black boxes, and the kit has no antenna rules.
+
 Version 1.0
 -----------
 

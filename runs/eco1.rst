@@ -38,6 +38,41 @@ drives rebuffer620, which drives ``u_raw_delay.g_stage[8].data_q[25]`` (read in 
 for cells that drive nothing found none, so nothing was removed. The note's names were not traced back to the
 run that printed them.
 
+Before and after
+----------------
+
+Figures of the whole sign-off of 1.0 (run s9, repeated bit for bit by s11) and of ECO 1 (run s11, a clean
+checkout of commit 7e17b4d, ``make signoff SIGNOFF_ARGS=--record``):
+
+================================= ================== ==================
+figure                            1.0                ECO 1
+================================= ================== ==================
+setup at SS, func                 +47.4 ps           +47.1 ps
+setup at SS, shift                +528.2 ps          +528.7 ps
+hold at FF, func and shift        +8.5 ps            +8.5 ps
+static drop, VDD                  1.57% (11.0 mV)    1.57% (11.0 mV)
+static drop, VSS                  1.77% (12.4 mV)    1.77% (12.4 mV)
+SRAM read data to operand         +519.3 ps          +519.3 ps
+port registers from the mean, SS  14.2 ps            14.0 ps
+cells placed                      31,631             31,944
+cells added                                          313
+cells removed, resized, moved                        0, 0, 0
+nets routed again                                    465
+DRC                               0                  0
+wire length                       434,894 um         444,094 um
+power on the sustained run        65.2 mW            65.2 mW
+================================= ================== ==================
+
+The worst setup and hold paths are those of 1.0 in both (``u_lane_7.product_q[39]`` at SS, a divider
+remainder at FF). The setup slack of the lane path moved by 0.3 ps, through the coupling of new wires beside
+it.
+
+.. image:: pictures/eco1_cells.png
+
+The picture (made by eco/picture.py in ``make eco-finish``) shows the 313 added cells in red: the word-19 banks
+in the west, the peak stage's copy and the output gates at the east edge, and the repeaters and hold cells of
+the new nets and chain links between them.
+
 Runs of the ECO stage
 ---------------------
 
@@ -86,6 +121,38 @@ e5
 
 t1 and t2 ran from the working checkout, with the 1.0 bench (t1) and the first minimum run (t2). Neither is
 a release figure.
+
+Verification of the patched design
+----------------------------------
+
+Every 1.0 bench run passes on the patched RTL with the model of 1.1 (where every minimum is 0). The run
+``minimum`` checks every output word against the model in named cases and counts, from the block's own
+closing words, the returns and no-returns of each case:
+
+===== ================================================================================ =============
+case  stimulus                                                                         returns / none
+===== ================================================================================ =============
+a1-a3 minimum 1999, 2000 and 2001 against a strongest height of 2000                   8/0, 8/0, 0/8
+a4    filtered scene, minimum 1200                                                      6/12
+b1-b2 minimum raised, then lowered, across a frame start, with the old frame's last     8/8, 8/8
+      windows completing in the new one and pixels (1, 0) and (1, 1) back to back
+c1-c3 configuration cut before word 19, cut after word 25, and with an illegal width    8/8, 4/4, 4/4
+d0-d2 all-zero histograms at minimum 0 and 1; minimum 4095 against 4095 and 4094        8/0, 4/4, 4/4
+e1-e2 missing priors and priors broken at words 5, 20, 21 and 31                       2/14, 6/10
+f1-f2 cut window, then a restart into a bank with another minimum and bin width          5/8, 12/1
+g1-g3 reset in mid-traffic with a configuration header, a start of frame, or a cut      7/4, 7/3, 7/3
+      configuration in the first cycle that the block accepts
+===== ================================================================================ =============
+
+The three faults of the ECO's design review (the current bank's minimum in place of the window's, ``<=`` in
+place of ``<``, and no copy of the minimum with the last total) each make this run fail, in sign-off's faults
+check (16 of 16 with the 1.0 faults planted in the patched copy).
+
+Coverage of the patched RTL is 100% of lines and branches. The mutant draw catches 30 of 30 (five more proved
+equivalent) and 19 of 20 in control logic. The one survivor is 1.0's mutant 102 (``last_delay_q`` without its
+reset), and ``make eco-mutant-proof`` proves it on the whole patched block from reset, as for 1.0, with
+``scan_en`` at 0 and the clock gates read as enables (EQUIVALENT in 47 s at 4 threads). The same proof on
+``lead_q`` without its reset ends NOT-EQUIVALENT (``make eco-test-mutant-proof``).
 
 What was not checked
 --------------------

@@ -14,3 +14,18 @@ inanga_hdn,setup_slack_ns,0.047367
 inanga_hdn,synth_cells,25107
 inanga_hdn,timed_endpoints,22980
 inanga_hdn,wire_length_um,434894
+inanga_hdn_eco1,bench_histogram_interval_cycles,33
+inanga_hdn_eco1,bench_latency_cycles,18
+inanga_hdn_eco1,cell_area_um2,4977.89
+inanga_hdn_eco1,core_area_um2,76179.9
+inanga_hdn_eco1,die_area_um2,78634
+inanga_hdn_eco1,excepted_endpoints,4
+inanga_hdn_eco1,exceptions,6
+inanga_hdn_eco1,hold_slack_ns,0.00848
+inanga_hdn_eco1,max_delays_ns,0.941176
+inanga_hdn_eco1,period_ns,0.941176
+inanga_hdn_eco1,power_mw,65.2073
+inanga_hdn_eco1,setup_slack_ns,0.04707
+inanga_hdn_eco1,synth_cells,25019
+inanga_hdn_eco1,timed_endpoints,23278
+inanga_hdn_eco1,wire_length_um,444094
