@@ -33,3 +33,4 @@ e5,2026-12-20,ECO 1 stage: 10 ps hold on new paths; sign-off t2,sign-off,47.1,0.
 ci4,2026-12-20,commit 8de1bbd from a clean clone (CI with the ECO's bench; 6 min 32 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_1.rst
 s10,2026-12-20,trial of release 1.1: make signoff --record from a clean checkout of caf9fb9 (54 min),sign-off,47.1,0.0,8.5,0,0,4977.9,31944,46.82,519.3,release_1_1.rst
 s11,2026-12-20,release 1.1: make signoff --record from a clean checkout of 7e17b4d (55 min),sign-off,47.1,0.0,8.5,0,0,4977.9,31944,46.82,519.3,release_1_1.rst
+ci5,2026-12-20,commit 7ac373d (release 1.1 record) from a clean clone (CI; 5 min 58 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_1.rst
