@@ -60,6 +60,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign [lindex $flops 0] kind inst inverted
         set polarity [expr {$position == 0 ? $inverted : $polarity ^ 1 ^ $inverted}]
         if {[string match *sync_stage1* [$inst getName]]} { error "scan chain $chain holds [$inst getName]" }
+        if {[string match spare_* [$inst getName]]} { error "scan chain $chain holds the spare flop [$inst getName]" }
         puts $table "$chain\t$position\t[$inst getName]\t$polarity"
         if {$position == 0} { set first [$inst getName] }
         set last [$inst getName]
@@ -73,9 +74,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $table
 close $summary
 
+# Spare flops stay off the chains, with every input tied low
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
+puts "spare flip-flops: $spare_flops, on no chain"
 if {$on_chains != $scan_flops} { error "$on_chains flops on the chains, $scan_flops scan flops in the design" }
 figure scan_chain_flops $on_chains

@@ -37,12 +37,18 @@ proc summary {pins} {
 }
 
 # Every register
-set register_pins [all_registers -edge_triggered -clock_pins]
+# Spare flops (named spare_) have their clock pins tied low, so they have no arrival and are left out.
+set register_pins {}
+set spare_flops 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} { incr spare_flops } else { lappend register_pins $pin }
+}
 if {![llength $register_pins]} { error "no register clock pins in $database" }
 lassign [summary $register_pins] mean earliest latest
 if {$latest <= 0} { fail tree "no clock arrival at any register: the tree is missing or the clock is ideal" }
 puts [format "registers: %d, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     [llength $register_pins] $earliest $latest $mean [expr {$latest - $earliest}]]
+puts "registers left out: $spare_flops spare flip-flops"
 
 # Port registers
 # Input registers end the paths from the input ports; output registers start the paths to the output ports.

@@ -226,14 +226,17 @@ if {$high_wires || $high_pins} {
 
 # Scan
 # Every flop but the synchronizer's first stage is a scan flop with its SE pin wired, and sits on one of the eight
-# chains from scan_in[i] to scan_out[i].
+# chains from scan_in[i] to scan_out[i]. Spare flops (named spare_) are counted apart and belong on no chain.
 set plain {}
 set scan 0
+set spares 0
 set open_se 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} {
         if {![string match *sync_stage1* [$inst getName]]} { lappend plain [$inst getName] }
+    } elseif {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+        incr spares
     } elseif {[string match SDF* $master]} {
         incr scan
         if {[[$inst findITerm SE] getNet] eq "NULL"} { incr open_se }
@@ -270,6 +273,7 @@ proc next_on_chain {net} {
 }
 set on_chains 0
 set lengths {}
+set spares_on_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$block findBTerm scan_in\[$chain\]]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
@@ -281,6 +285,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set next [lindex $next 0]
         if {[string match scan_out* $next]} { set end $next; break }
         if {[string match *sync_stage1* [$next getName]]} { set end "[$next getName]"; break }
+        if {[string match spare_* [$next getName]]} {
+            set end "the spare flop [$next getName]"
+            lappend spares_on_chains [$next getName]
+            break
+        }
         incr length
         set net [[$next findITerm QN] getNet]
     }
@@ -296,6 +305,11 @@ if {$on_chains != $scan} {
     fail scan/chains "chain lengths [join $lengths { }] differ by more than one"
 } else {
     pass scan/chains "eight chains of [join $lengths { }] flops, scan_in\[i\] to scan_out\[i\]"
+}
+if {[llength $spares_on_chains]} {
+    fail scan/spares "spare flops on the chains: $spares_on_chains"
+} else {
+    pass scan/spares "$spares spare flip-flops, on no chain"
 }
 
 if {[llength $failures]} {

@@ -65,6 +65,9 @@ for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.MULT
 if not cells:
     sys.exit(f"{args.netlist}: no cells found")
 scan_flops = {name for name, (master, pins) in cells.items() if master.startswith("SDFH")}
+# Spare flops are scan cells too, but stay off the chains
+spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+scan_flops -= spare_flops
 
 # Taps, fill and decaps have no function and stay out of the netlist
 if not args.physical:
@@ -91,7 +94,7 @@ def reached(net):
                 queue.append((instance, inverted))
                 continue
             master, pins = cells[instance]
-            if pin == "SI" and instance in scan_flops:
+            if pin == "SI" and (instance in scan_flops or instance in spare_flops):
                 found.append(("flop", instance, inverted))
             elif pin == "A" and re.match(r"(BUF|HB\d|INV|CKINV)", master) and "Y" in pins:
                 queue.append((pins["Y"], inverted ^ ("INV" in master)))
@@ -100,6 +103,7 @@ def reached(net):
 
 # Trace of each chain
 on_chains = set()
+spares_on_chains = []
 for chain in sorted(ends):
     scan_in, scan_out, flops, inversion = ends[chain]
     traced = []
@@ -111,6 +115,10 @@ for chain in sorted(ends):
             fail(f"chain/{chain}", f"breaks after position {len(traced)}: {found[:4]}")
             break
         kind, name, inverted = found[0]
+        if name in spare_flops:
+            fail(f"chain/{chain}", f"holds the spare flop {name} at position {len(traced)}")
+            spares_on_chains.append(name)
+            break
         if kind == "port":
             if name != scan_out:
                 fail(f"chain/{chain}", f"ends on {name}, the table gives {scan_out}")
@@ -139,6 +147,8 @@ missing = scan_flops - on_chains
 if missing:
     fail("flops", f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
 print(f"{len(on_chains)} of {len(scan_flops)} scan flops on {len(ends)} chains")
+if not spares_on_chains:
+    print(f"{len(spare_flops)} spare flip-flops, on no chain")
 if failures:
     print(f"check_views_netlist: {len(failures)} failures")
     sys.exit(1)
