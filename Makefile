@@ -9,6 +9,7 @@ include views.mk
 include tools/mutant_proof.mk
 include tools/mutant_proof_flat.mk
 include eco/eco.mk
+include eco2/eco2.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them
@@ -96,22 +97,28 @@ test-check-clock: cts
 		grep '^FAIL' $(FLOW_DIR)/bad_clock.log; echo "check_clock failed the bad input, as it must"; \
 	fi
 
-# Everything from synthesis to the hand-off views, then the whole sign-off and the project's own checks, first
-# for the 1.0 database and then for ECO 1 on it, whose views are the hand-off of release 1.1. All of them run;
+# Everything from synthesis to the hand-off views of releases 1.0, 1.1 and 1.2, then the three sign-offs and the
+# project's own checks of each level. The sign-offs run one after another in the background, since a --record
+# run rewrites runs/signoff.csv, and the checks and views of the three levels run beside them. All of them run;
 # the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: finish
+SIGNOFF_LANE := build/signoff_lane.log
+signoff: finish eco-finish eco2-finish
 	@status=0; \
-	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
-	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
-	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views; do \
+	{ lane=0; \
+		$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || lane=1; \
+		grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
+		$(MAKE) --no-print-directory -o eco-finish eco-signoff || lane=1; \
+		$(MAKE) --no-print-directory -o eco2-finish eco2-signoff || lane=1; \
+		exit $$lane; } > $(SIGNOFF_LANE) 2>&1 & lane=$$!; \
+	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views \
+		eco-checks eco-fourstate eco-views eco2-checks eco2-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for check in eco-signoff eco-checks eco-fourstate eco-views; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	wait $$lane || status=1; \
+	echo "Sign-offs of 1.0, 1.1 and 1.2:"; cat $(SIGNOFF_LANE); \
 	exit $$status
 
 # Static drop of the grid on the placed design, fed at the sign-off bumps

@@ -16,11 +16,14 @@ ECO_START := $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final/inanga_hdn.spef $(FLOW_DI
 .PHONY: eco eco-src eco-synth eco-patch eco-layout eco-tree eco-finish eco-checks eco-views eco-signoff
 
 # Patched copy of the RTL and bench
+# The copy is made in a folder of its own and replaces the old one only if it differs, since sign-off runs of
+# the later levels read it while other targets are made.
 eco-src:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb $(ECO_SRC).new/
-	@patch -p1 -s -d $(ECO_SRC).new < eco/rtl.patch
-	@if [ -s eco/bench.patch ]; then patch -p1 -s -d $(ECO_SRC).new < eco/bench.patch; fi
-	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@mkdir -p $(ECO_DIR) && fresh=$$(mktemp -d $(ECO_DIR)/src.XXXXXX) && cp -r rtl tb $$fresh/ \
+		&& patch -p1 -s -d $$fresh < eco/rtl.patch \
+		&& if [ -s eco/bench.patch ]; then patch -p1 -s -d $$fresh < eco/bench.patch; fi \
+		&& if diff -r -q $$fresh $(ECO_SRC) > /dev/null 2>&1; then rm -rf $$fresh; \
+		else rm -rf $(ECO_SRC) && mv $$fresh $(ECO_SRC); fi
 
 # Synthesis of the patched RTL with the 1.0 script and constraints
 eco-synth: private FLOW_DIR = $(ECO_FLOW)

@@ -1,0 +1,495 @@
+#!/usr/bin/env python3
+"""Spare cells of the routed block against their plan, on the final DEF, netlist and chain table."""
+import argparse
+import collections
+import math
+import re
+import sys
+import traceback
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--plan", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--chains", required=True)
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--list", dest="list_file")
+args = parser.parse_args()
+
+failures = []
+
+
+def fail(item, message):
+    failures.append(item)
+    print(f"FAIL {item}: {message}")
+
+
+def stop(message):
+    print(f"FAIL inputs: {message}")
+    print("CHECK SPARES FAIL")
+    sys.exit(1)
+
+
+def read(path):
+    try:
+        with open(path) as source:
+            return source.read()
+    except FileNotFoundError:
+        stop(f"{path} is missing")
+    except OSError as error:
+        stop(f"{path} cannot be read ({error.strerror})")
+
+
+# A crash is reported like any other failure, so that it is never taken for a pass
+def crash(kind, value, trace):
+    traceback.print_exception(kind, value, trace)
+    print(f"FAIL inputs: the check stopped on {kind.__name__}: {value}")
+    print("CHECK SPARES FAIL")
+
+
+sys.excepthook = crash
+
+
+def report(item, problems, passed, shown=5):
+    """One FAIL line per problem, up to a few, or else the pass line."""
+    for problem in problems[:shown]:
+        fail(item, problem)
+    if len(problems) > shown:
+        fail(item, f"{len(problems) - shown} more like these")
+    if not problems:
+        print(f"pass {item}: {passed}")
+
+
+# Plan
+plan_text = read(args.plan)
+settings = {}
+types = {}
+islands = {}
+for number, line in enumerate(plan_text.splitlines(), 1):
+    if not line.strip() or line.startswith("#"):
+        continue
+    fields = line.split("\t")
+    try:
+        if fields[0] in ("prefix", "clock") and len(fields) == 2:
+            settings[fields[0]] = fields[1]
+        elif fields[0] == "tie" and len(fields) == 3:
+            settings["tie"] = (fields[1], int(fields[2]))
+        elif fields[0] == "distance_um" and len(fields) == 2:
+            settings["distance_um"] = float(fields[1])
+        elif fields[0] == "cell" and len(fields) == 4:
+            types[fields[1]] = (fields[2], int(fields[3]))
+        elif fields[0] == "island" and len(fields) == 8:
+            islands[fields[1]] = tuple(float(value) for value in fields[4:8])
+        else:
+            raise ValueError
+    except ValueError:
+        stop(f"{args.plan}:{number}: unparsed line")
+missing = {"prefix", "tie", "distance_um", "clock"} - set(settings)
+if missing or not types or not islands:
+    stop(f"{args.plan} lacks {', '.join(sorted(missing)) or 'cell or island lines'}")
+prefix = settings["prefix"]
+tie_master, tie_limit = settings["tie"]
+if "tie" in types or tie_limit < 1:
+    stop(f"{args.plan}: a cell type named tie, or a tie load limit below 1")
+if settings["clock"] != "tie":
+    stop(f"{args.plan}: clock rule {settings['clock']} is not known")
+name_pattern = re.compile(
+    re.escape(prefix)
+    + "(" + "|".join(re.escape(island) for island in islands) + ")_"
+    + "(" + "|".join(re.escape(kind) for kind in list(types) + ["tie"]) + r")_(\d+)$"
+)
+type_order = list(types) + ["tie"]
+island_order = list(islands)
+
+# Cell library: size and signal pins of every master
+sizes = {}
+directions = {}
+for lef in args.lef:
+    macro = None
+    pin = None
+    pin_direction = None
+    pin_use = "SIGNAL"
+    for line in read(lef).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO" and len(words) > 1:
+            macro = words[1]
+            directions[macro] = {}
+        elif macro is None:
+            continue
+        elif words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+            sizes[macro] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN" and len(words) > 1:
+            pin, pin_direction, pin_use = words[1], None, "SIGNAL"
+        elif pin and words[0] == "DIRECTION":
+            pin_direction = words[1]
+        elif pin and words[0] == "USE":
+            pin_use = words[1]
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            if pin_use not in ("POWER", "GROUND"):
+                directions[macro][pin] = pin_direction
+            pin = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            macro = None
+for master in [tie_master] + [master for master, count in types.values()]:
+    if master not in sizes or not directions.get(master):
+        stop(f"{master} is in no LEF given")
+    if None in directions[master].values():
+        stop(f"{master}: a pin without a direction")
+tie_outputs = [pin for pin, direction in directions[tie_master].items() if direction == "OUTPUT"]
+if len(tie_outputs) != 1:
+    stop(f"{tie_master} has {len(tie_outputs)} outputs, expected one")
+tie_output = tie_outputs[0]
+
+
+def pins_of(master, direction):
+    return [pin for pin, pin_direction in directions.get(master, {}).items() if pin_direction == direction]
+
+
+# Each island's spare inputs decide its number of tie cells
+island_inputs = sum(count * len(pins_of(master, "INPUT")) for master, count in types.values())
+ties_per_island = math.ceil(island_inputs / tie_limit)
+planned = dict(types)
+planned["tie"] = (tie_master, ties_per_island)
+
+# DEF: placed components and net connections
+def_text = read(args.def_file)
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.MULTILINE)
+if not units:
+    stop(f"{args.def_file} has no UNITS line")
+dbu = float(units.group(1))
+
+
+def section(name):
+    start = re.search(rf"^{name} (\d+) ;$", def_text, re.MULTILINE)
+    end = def_text.find(f"\nEND {name}\n", start.end() if start else 0)
+    if not start or end < 0:
+        stop(f"{args.def_file} has no {name} section")
+    statements = [statement.strip() for statement in def_text[start.end():end].split(";")]
+    statements = [statement for statement in statements if statement]
+    if len(statements) != int(start.group(1)):
+        stop(f"{args.def_file}: {len(statements)} {name} statements, the header gives {start.group(1)}")
+    return statements
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+components = {}
+placement = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+for statement in section("COMPONENTS"):
+    words = statement.split()
+    if len(words) < 3 or words[0] != "-":
+        stop(f"{args.def_file}: unparsed component: {statement[:80]}")
+    placed = placement.search(statement)
+    location = (int(placed.group(2)) / dbu, int(placed.group(3)) / dbu, placed.group(4)) if placed else None
+    components[unescape(words[1])] = (words[2], location)
+
+def_nets = {}
+connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+for statement in section("NETS"):
+    words = statement.split(None, 2)
+    if len(words) < 2 or words[0] != "-":
+        stop(f"{args.def_file}: unparsed net: {statement[:80]}")
+    pairs = connection.findall(re.split(r"\s\+\s", statement + " ", maxsplit=1)[0])
+    def_nets[unescape(words[1])] = [(unescape(instance), pin) for instance, pin in pairs]
+if not components:
+    stop(f"{args.def_file} holds no components")
+
+# Netlist: cells with their pins, and the nets that reach a port
+netlist_text = read(args.netlist)
+netlist_cells = {}
+statement_pattern = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+\s|[A-Za-z_]\w*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+for master, instance, body in statement_pattern.findall(netlist_text):
+    if master in ("module", "input", "output", "inout", "wire", "assign"):
+        continue
+    pins = {}
+    for pin, net in pin_pattern.findall(body):
+        net = net.strip()
+        pins[pin] = net[1:] if net.startswith("\\") else net
+    netlist_cells[instance.strip().lstrip("\\")] = (master, pins)
+if not netlist_cells:
+    stop(f"{args.netlist} holds no cells")
+port_nets = set()
+for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", netlist_text,
+                                          re.MULTILINE):
+    for name in names.split(","):
+        name = name.strip().lstrip("\\")
+        if width:
+            high, low = (int(value) for value in width[1:-1].split(":"))
+            port_nets.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+        else:
+            port_nets.add(name)
+for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", netlist_text, re.MULTILINE):
+    port_nets.update((left.lstrip("\\"), right.lstrip("\\")))
+netlist_nets = collections.defaultdict(list)
+for instance, (master, pins) in netlist_cells.items():
+    for pin, net in pins.items():
+        if net:
+            netlist_nets[net].append((instance, pin))
+
+# Spares and tie cells by name
+def_spares = {}
+unnamed = []
+for name, (master, location) in components.items():
+    if not name.startswith(prefix):
+        continue
+    match = name_pattern.match(name)
+    if match:
+        def_spares[name] = (match.group(1), match.group(2), int(match.group(3)), master, location)
+    else:
+        unnamed.append(name)
+netlist_spares = {name: master for name, (master, pins) in netlist_cells.items() if name.startswith(prefix)}
+if not def_spares:
+    stop(f"no instance named {prefix}* in {args.def_file}")
+
+
+def order(name):
+    island, kind, index = def_spares[name][:3]
+    return island_order.index(island), type_order.index(kind), index
+
+
+spare_names = sorted((name for name in def_spares if def_spares[name][1] != "tie"), key=order)
+tie_names = sorted((name for name in def_spares if def_spares[name][1] == "tie"), key=order)
+
+# Count
+problems = [f"{name} does not follow {prefix}<island>_<type>_<index>" for name in sorted(unnamed)]
+found = collections.defaultdict(list)
+for name, (island, kind, index, master, location) in def_spares.items():
+    found[island, kind].append(index)
+    if master != planned[kind][0]:
+        problems.append(f"{name} is a {master}, planned {planned[kind][0]}")
+for island in island_order:
+    for kind in type_order:
+        indices = sorted(found[island, kind])
+        if indices != list(range(planned[kind][1])):
+            problems.append(f"island {island}: {kind} indices {indices[:12]}, planned 0 to {planned[kind][1] - 1}")
+print(f"{'type':<12} {'master':<24} {'planned':>8} {'found':>8}")
+for kind in type_order:
+    total = sum(len(found[island, kind]) for island in island_order)
+    print(f"{kind:<12} {planned[kind][0]:<24} {planned[kind][1] * len(islands):>8} {total:>8}")
+planned_total = sum(count for master, count in planned.values()) * len(islands)
+print(f"{'total':<12} {'':<24} {planned_total:>8} {len(def_spares):>8}")
+report("count", problems, f"{len(spare_names)} spares and {len(tie_names)} tie cells in {len(islands)} islands, "
+       f"{ties_per_island} ties of {island_inputs} inputs in each (limit {tie_limit} loads)")
+
+
+# Ties and clock pins, in both the netlist and the DEF
+def connections(source):
+    """Pin to net of every spare and tie cell, and the pins on each net, from the netlist or the DEF."""
+    if source == "netlist":
+        pins = {name: dict(netlist_cells[name][1]) for name in def_spares if name in netlist_cells}
+        return pins, netlist_nets
+    pins = {name: {} for name in def_spares}
+    for net, members in def_nets.items():
+        for instance, pin in members:
+            if instance in pins:
+                pins[instance][pin] = net
+    return pins, def_nets
+
+
+tie_problems = []
+clock_problems = []
+output_problems = []
+load_counts = []
+for source in ("netlist", "DEF"):
+    pins, nets = connections(source)
+    tie_nets = {}
+    misnamed = []
+    for tie in tie_names:
+        net = pins.get(tie, {}).get(tie_output)
+        if not net:
+            tie_problems.append(f"{source}: {tie} drives no net")
+            continue
+        # A net can't share its cell's name in every netlist reader, so tie net k is named low_k
+        if net != tie.replace("_tie_", "_low_"):
+            misnamed.append(f"{tie} drives {net}")
+        tie_nets[net] = tie
+        loads = [member for member in nets.get(net, []) if member != (tie, tie_output)]
+        load_counts.append(len(loads))
+        if len(loads) > tie_limit:
+            tie_problems.append(f"{source}: {net} holds {len(loads)} loads, limit {tie_limit}")
+        if source == "netlist" and net in port_nets:
+            tie_problems.append(f"{source}: {net} reaches a port")
+        for instance, pin in loads:
+            if instance not in def_spares or def_spares[instance][1] == "tie":
+                tie_problems.append(f"{source}: {net} also reaches {instance} {pin}")
+            elif def_spares[instance][0] != def_spares[tie][0]:
+                tie_problems.append(f"{source}: {net} of {def_spares[tie][0]} reaches {instance} of another island")
+            elif directions[def_spares[instance][3]].get(pin) != "INPUT":
+                tie_problems.append(f"{source}: {net} reaches {instance} {pin}, which is not an input")
+    if misnamed:
+        tie_problems.append(f"{source}: {len(misnamed)} tie nets are not named after their tie cells, "
+                            f"such as {misnamed[0]}")
+    for name in spare_names:
+        island, kind, index, master, location = def_spares[name]
+        if name not in pins:
+            tie_problems.append(f"{source}: {name} is missing")
+            continue
+        for pin in pins_of(master, "INPUT"):
+            net = pins[name].get(pin)
+            driver = tie_nets.get(net)
+            if not net:
+                tie_problems.append(f"{source}: {name} {pin} is not connected")
+            elif driver is None:
+                tie_problems.append(f"{source}: {name} {pin} is on {net}, which no tie cell of the spares drives")
+            elif def_spares[driver][0] != island:
+                tie_problems.append(f"{source}: {name} {pin} is on {net}, a tie net of island {def_spares[driver][0]}")
+            if pin == "CLK" and (not net or driver is None or def_spares[driver][0] != island):
+                clock_problems.append(f"{source}: {name} CLK is on {net or 'no net'}, not on a tie net of {island}")
+        for pin in pins_of(master, "OUTPUT"):
+            net = pins[name].get(pin)
+            if not net:
+                continue
+            others = [member for member in nets.get(net, []) if member != (name, pin)]
+            if others or (source == "netlist" and net in port_nets):
+                load = " ".join(others[0]) if others else "a port"
+                output_problems.append(f"{source}: {name} {pin} drives {net}, which reaches {load}")
+inputs_total = island_inputs * len(islands)
+report("ties", tie_problems,
+       f"{inputs_total} spare inputs on {len(tie_names)} tie nets of their own islands, "
+       f"{min(load_counts, default=0)} to {max(load_counts, default=0)} loads each (limit {tie_limit}), "
+       "in the netlist and the DEF")
+report("outputs", output_problems, "no spare output drives a load, in the netlist and the DEF")
+
+# Scan
+chain_text = read(args.chains)
+chain_flops = []
+for number, line in enumerate(chain_text.splitlines(), 1):
+    if not line.strip() or line.startswith("#") or line.startswith("chain\t"):
+        continue
+    fields = line.split("\t")
+    if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or fields[3] not in ("0", "1"):
+        stop(f"{args.chains}:{number}: unparsed line")
+    chain_flops.append(unescape(fields[2]))
+if not chain_flops:
+    stop(f"{args.chains} lists no flop")
+chain_nets = {net for net in port_nets if net.startswith(("scan_in[", "scan_out["))}
+queue = []
+scan_problems = [f"{name} is on a chain in {args.chains}" for name in chain_flops if name.startswith(prefix)]
+for name in chain_flops:
+    if name not in netlist_cells:
+        scan_problems.append(f"{name} of the chain table is not in the netlist")
+        continue
+    pins = netlist_cells[name][1]
+    chain_nets.add(pins.get("SI", ""))
+    queue.append(pins.get("QN", ""))
+# Chain nets run on through buffers and inverters to the next SI
+while queue:
+    net = queue.pop()
+    if not net or net in chain_nets:
+        continue
+    chain_nets.add(net)
+    for instance, pin in netlist_nets.get(net, []):
+        master, pins = netlist_cells[instance]
+        if pin == "A" and re.match(r"(BUF|HB\d|INV|CKINV)", master) and not instance.startswith(prefix):
+            queue.append(pins.get("Y", ""))
+chain_nets.discard("")
+spare_flops = [name for name in spare_names if "SI" in directions[def_spares[name][3]]]
+for name in spare_flops:
+    for pin in ("SI", "QN"):
+        net = netlist_cells.get(name, ("", {}))[1].get(pin)
+        if net in chain_nets:
+            scan_problems.append(f"{name} {pin} is on the chain net {net}")
+report("scan", scan_problems, f"{len(spare_flops)} spare flops, none in the {len(chain_flops)} chain positions "
+       f"and none with SI or QN on the {len(chain_nets)} nets that the chains reach")
+
+clocked = [name for name in spare_names if "CLK" in directions[def_spares[name][3]]]
+if not clocked:
+    clock_problems.append("no spare with a CLK pin")
+report("clock", clock_problems, f"CLK of {len(clocked)} spare flops and clock gates on tie nets of their islands, "
+       "in the netlist and the DEF")
+
+
+# Regions
+def box(master, location):
+    """Cell box in um from its DEF origin, with width and height swapped for the quarter turns."""
+    x, y, orientation = location
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+region_problems = []
+for name in spare_names + tie_names:
+    island, kind, index, master, location = def_spares[name]
+    if location is None:
+        region_problems.append(f"{name} is not placed")
+        continue
+    if master not in sizes:
+        region_problems.append(f"{name}: {master} is in no LEF given")
+        continue
+    low_x, low_y, high_x, high_y = islands[island]
+    x0, y0, x1, y1 = box(master, location)
+    if x0 < low_x or y0 < low_y or x1 > high_x or y1 > high_y:
+        region_problems.append(f"{name} spans ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}), outside {island} "
+                               f"({low_x}, {low_y}) to ({high_x}, {high_y})")
+report("regions", region_problems, f"{len(spare_names) + len(tie_names)} spare and tie cells inside their islands")
+
+# Distance
+# Logic cells are every placed component but taps, fill, decaps, SRAMs and the spares themselves.
+centres = {}
+unknown = set()
+for name, (master, location) in components.items():
+    if location is None or name in def_spares or master.startswith(("TAPCELL", "FILLER", "DECAP", "fakeram")):
+        continue
+    if master not in sizes:
+        unknown.add(master)
+        continue
+    x0, y0, x1, y1 = box(master, location)
+    centres[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+if unknown:
+    stop(f"{len(unknown)} masters of the DEF are in no LEF given, such as {sorted(unknown)[0]}")
+limit = settings["distance_um"]
+for kind in types:
+    spares = []
+    for name in spare_names:
+        island, spare_kind, index, master, location = def_spares[name]
+        if spare_kind == kind and location is not None:
+            x0, y0, x1, y1 = box(master, location)
+            spares.append((name, (x0 + x1) / 2, (y0 + y1) / 2))
+    if not spares or not centres:
+        fail(f"distance/{kind}", f"{len(spares)} placed spares and {len(centres)} logic cells to measure")
+        continue
+    worst = (-1.0, "", "")
+    beyond = 0
+    for cell, (x, y) in centres.items():
+        distance, spare = min((abs(x - sx) + abs(y - sy), name) for name, sx, sy in spares)
+        if distance > limit:
+            beyond += 1
+        if distance > worst[0]:
+            worst = (distance, cell, spare)
+    distance, cell, spare = worst
+    line = f"worst {distance:.1f} um from {cell} to {spare}, {len(centres)} logic cells measured (limit {limit:g} um)"
+    if beyond:
+        fail(f"distance/{kind}", f"{beyond} cells beyond the limit; {line}")
+    else:
+        print(f"pass distance/{kind}: {line}")
+
+# Agreement of the DEF with the netlist
+def_set = {(name, def_spares[name][3]) for name in def_spares} | {(name, components[name][0]) for name in unnamed}
+netlist_set = set(netlist_spares.items())
+problems = [f"{name} ({master}) is in the DEF only" for name, master in sorted(def_set - netlist_set)]
+problems += [f"{name} ({master}) is in the netlist only" for name, master in sorted(netlist_set - def_set)]
+report("agreement", problems, f"the DEF and the netlist hold the same {len(def_set)} spare and tie cells and masters")
+
+# Instance list
+if args.list_file:
+    with open(args.list_file, "w") as out:
+        out.write("# Spare and tie cells of the routed block, written by scripts/check_spares.py\n")
+        out.write("# instance\tisland\ttype\tmaster\tx_um\ty_um\torientation\n")
+        for name in sorted(def_spares, key=order):
+            island, kind, index, master, location = def_spares[name]
+            x, y, orientation = location if location else ("", "", "")
+            x, y = (f"{x:.3f}", f"{y:.3f}") if location else ("", "")
+            out.write(f"{name}\t{island}\t{kind}\t{master}\t{x}\t{y}\t{orientation}\n")
+    print(f"list: {len(def_spares)} cells written to {args.list_file}")
+
+if failures:
+    print("CHECK SPARES FAIL")
+    sys.exit(1)
+print("CHECK SPARES PASS")
