@@ -12,7 +12,7 @@ include eco2/checks.mk
 
 ECO2_START := $(ECO_FLOW)/9_final.odb $(ECO_FLOW)/final/inanga_hdn.spef $(ECO_FLOW)/final/inanga_hdn.def
 
-.PHONY: eco2 eco2-layout eco2-tree eco2-finish eco2-checks eco2-views eco2-equivalence eco2-signoff
+.PHONY: eco2 eco2-layout eco2-tree eco2-finish eco2-checks eco2-views eco2-equivalence eco2-signoff test-eco2-check-flow
 
 # Spares placed, tied and routed on the 1.1 database, to fill and the final netlist, DEF, SPEF and abstract
 eco2-layout: private FLOW_DIR = $(ECO2_FLOW)
@@ -88,3 +88,17 @@ eco2-signoff: eco2-finish
 	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		> $(ECO2_FLOW)/signoff.log 2>&1; status=$$?; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(ECO2_FLOW)/signoff.log; exit $$status
+
+# The flow check takes only the spares' tied clock pins out of its unclocked list: on the 1.2 database with
+# constraints that create no clock, it must still fail and list the other registers
+test-eco2-check-flow:
+	sed '/^create_clock/d' $(SDC) > $(ECO2_DIR)/checks/no_clock.sdc
+	@if CHECK_SDC=$(ECO2_DIR)/checks/no_clock.sdc CHECK_DB=$(ECO2_FLOW)/9_final.odb $(FLOW_CHECK) \
+		> $(ECO2_DIR)/checks/no_clock.log 2>&1; then \
+		echo "the flow check passed constraints without a clock"; exit 1; \
+	elif grep -q '^ *u_[^ ]*/CLK$$' $(ECO2_DIR)/checks/no_clock.log; then \
+		grep -h -m 3 '^FAIL sdc/check_setup\|unclocked\|^ *u_[^ ]*/CLK$$' $(ECO2_DIR)/checks/no_clock.log; \
+		echo "the flow check failed the registers without a clock, as it must"; \
+	else \
+		tail -5 $(ECO2_DIR)/checks/no_clock.log; echo "the flow check failed for another reason"; exit 1; \
+	fi

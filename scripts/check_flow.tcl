@@ -30,12 +30,31 @@ foreach query $unmatched { fail sdc/unmatched "$query matches nothing" }
 source $platform/setRC.tcl
 
 # Unconstrained endpoints and other gaps in the constraints
-set report $build/check_setup.rpt
+# The report goes beside the database that is checked. Spare flops (named spare_) have their clock pins tied
+# low on purpose, so they are counted and taken out of the unclocked list; any other gap fails.
+set report [file dirname [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/4_global_place.odb"}]]/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock \
     -loops -generated_clocks > $report
-set gaps [string trim [read [set channel [open $report]]]]
+set sections {}
+set spare_clocks 0
+foreach line [split [string trim [read [set channel [open $report]]]] \n] {
+    if {[regexp {^\S} $line]} {
+        lappend sections [list $line {}]
+    } elseif {[regexp {^\s+spare_\S+/CLK$} $line] && [string match {*unclocked*} [lindex $sections end 0]]} {
+        incr spare_clocks
+    } elseif {[llength $sections]} {
+        lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+    }
+}
 close $channel
-if {$gaps ne ""} { fail sdc/check_setup "see $report:\n$gaps" }
+set gaps {}
+foreach section $sections {
+    lassign $section header lines
+    if {[string match {*unclocked*} $header] && ![llength $lines]} continue
+    lappend gaps $header {*}$lines
+}
+if {[llength $gaps]} { fail sdc/check_setup "see $report:\n[join $gaps \n]" }
+puts "spare flip-flops with their clock pins tied low: $spare_clocks"
 report_checks -unconstrained -path_delay max -format end -group_path_count 3
 
 # Macros
