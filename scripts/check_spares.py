@@ -14,6 +14,8 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--list", dest="list_file")
+parser.add_argument("--start-def", dest="start_def")
+parser.add_argument("--near-um", dest="near_um", type=float, default=0.1)
 args = parser.parse_args()
 
 failures = []
@@ -177,6 +179,12 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def routing_of(statement):
+    """A net's wiring, with spacing made uniform, from its first routing keyword on."""
+    found = re.search(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b", statement)
+    return " ".join(statement[found.start():].split()) if found else ""
+
+
 components = {}
 placement = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 for statement in section("COMPONENTS"):
@@ -188,6 +196,7 @@ for statement in section("COMPONENTS"):
     components[unescape(words[1])] = (words[2], location)
 
 def_nets = {}
+def_routing = {}
 connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 for statement in section("NETS"):
     words = statement.split(None, 2)
@@ -195,6 +204,7 @@ for statement in section("NETS"):
         stop(f"{args.def_file}: unparsed net: {statement[:80]}")
     pairs = connection.findall(re.split(r"\s\+\s", statement + " ", maxsplit=1)[0])
     def_nets[unescape(words[1])] = [(unescape(instance), pin) for instance, pin in pairs]
+    def_routing[unescape(words[1])] = routing_of(statement)
 if not components:
     stop(f"{args.def_file} holds no components")
 
@@ -469,6 +479,55 @@ for kind in types:
         fail(f"distance/{kind}", f"{beyond} cells beyond the limit; {line}")
     else:
         print(f"pass distance/{kind}: {line}")
+
+# Wires of the start layout that the ECO disturbed
+# Every start net whose wiring changed must have a wire on M1 to M3 within near_um of a spare or tie cell; the
+# router may move those to reach the new pins, and nothing else.
+if args.start_def:
+    start_text = read(args.start_def)
+    start = re.search(r"^NETS (\d+) ;$", start_text, re.MULTILINE)
+    end = start_text.find("\nEND NETS\n", start.end() if start else 0)
+    if not start or end < 0:
+        stop(f"{args.start_def} has no NETS section")
+    start_routing = {}
+    for statement in start_text[start.end():end].split(";"):
+        words = statement.split(None, 2)
+        if len(words) >= 2 and words[0] == "-":
+            start_routing[unescape(words[1])] = routing_of(statement)
+    if len(start_routing) != int(start.group(1)):
+        stop(f"{args.start_def}: {len(start_routing)} nets, the header gives {start.group(1)}")
+    margin = args.near_um
+    boxes = []
+    for name in def_spares:
+        location = def_spares[name][4]
+        if location is not None:
+            x0, y0, x1, y1 = box(def_spares[name][3], location)
+            boxes.append((x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+    segment = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d+)(?:\s+\d+)?((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\))+)")
+    point = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
+
+    def near_spare(wiring):
+        for layer, points in segment.findall(wiring):
+            if layer not in ("M1", "M2", "M3"):
+                continue
+            xs, ys = [], []
+            for x, y in point.findall(points):
+                xs.append(xs[-1] if x == "*" else int(x) / dbu)
+                ys.append(ys[-1] if y == "*" else int(y) / dbu)
+            for x0, y0, x1, y1 in boxes:
+                if min(xs) <= x1 and max(xs) >= x0 and min(ys) <= y1 and max(ys) >= y0:
+                    return True
+        return False
+
+    near = {net for net, wiring in start_routing.items() if near_spare(wiring)}
+    changed = {net for net, wiring in start_routing.items() if net in def_routing and def_routing[net] != wiring}
+    gone = sorted(set(start_routing) - set(def_routing))
+    new = sorted(set(def_routing) - set(start_routing))
+    problems = [f"{net} is in the start layout only" for net in gone]
+    problems += [f"{net} was routed again but has no wire on M1 to M3 within {margin:g} um of a spare"
+                 for net in sorted(changed - near)]
+    report("disturbed", problems, f"{len(changed)} start nets routed again, each with a wire on M1 to M3 within "
+           f"{margin:g} um of a spare or tie cell; {len(near)} start nets have such a wire; {len(new)} new nets")
 
 # Agreement of the DEF with the netlist
 def_set = {(name, def_spares[name][3]) for name in def_spares} | {(name, components[name][0]) for name in unnamed}

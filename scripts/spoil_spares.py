@@ -36,6 +36,24 @@ elif kind == "move":
         sys.exit(f"no placed component named {prefix}* in {source}")
     text = text[:start] + components + text[end:]
 
+# One net's first routed point shifted by one database unit, as if the ECO had routed it again
+elif kind == "reroute":
+    net = rest[0]
+    # Port nets keep their brackets in the DEF, other nets escape them
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    statement = None
+    for spelling in (net, net.replace("[", "\\[").replace("]", "\\]")):
+        statement = statement or re.search(rf"^\s*- {re.escape(spelling)}\s.*?;", text[start:end],
+                                           re.MULTILINE | re.DOTALL)
+    if not statement:
+        sys.exit(f"no net {net} in {source}")
+    body, count = re.subn(r"(ROUTED \S+ \( )(-?\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + 1}",
+                          statement.group(0), count=1)
+    if not count:
+        sys.exit(f"net {net} has no routed wire in {source}")
+    text = text[:start + statement.start()] + body + text[start + statement.end():]
+
 else:
     sys.exit(f"unknown fault {kind}")
 
