@@ -433,3 +433,118 @@ The ECO's own targets are goals of its sign-off configuration:
   to 60. That makes about 310, and the goal allows a quarter more.
 * nets routed again: at most 600. Every added cell brings one new net, and each of the 48 taps on 1.0 nets,
   the 74 chain splices and the 27 gated D pins changes one 1.0 net.
+
+Spare cells (ECO 2)
+-------------------
+
+Release 1.2 adds spare cells to the routed 1.1 database, so that a late fix after the base layers are made
+can be done by changing metal and vias only. The function doesn't change. The spares are placed, tied and
+routed by a script stage (eco2/layout.tcl) that starts from ECO 1's final database and reads the plan in
+eco2/spares.tsv, which holds the figures below. The 1.0 and ECO 1 sources, patches and scripts are not edited.
+
+We size the spares for one class of change: a fix of up to 40 gates and 8 flip-flops with one clock gate,
+inside one unit. ECO 1, which added a whole feature, needed 120 logic cells, 74 flip-flops and a clock gate in
+two units, so a fix of this class covers a missed condition, a wrong reset value or a changed field, not a
+new function. Each island holds exactly one such set:
+
+============ ======================= ======== ====== ================================================
+type         cell                    island   block  why
+============ ======================= ======== ====== ================================================
+flop         ``SDFHx1_ASAP7_75t_L``  8        88     every register of the block is this scan flop
+clock_gate   ``ICGx1_ASAP7_75t_L``   1        11     ECO 1 needed one for its new pending word
+inv          ``INVx1_ASAP7_75t_L``   8        88     most common cell (6,150 in 1.1), half of ECO 1
+nand2        ``NAND2x1_ASAP7_75t_L`` 6        66     with nor2, any function in a few levels
+nor2         ``NOR2x1_ASAP7_75t_L``  6        66     1,016 in 1.1, 13 in ECO 1
+aoi22        ``AOI22x1_ASAP7_75t_L`` 4        44     a 2:1 select or an AND-OR in one level
+oai22        ``OAI22x1_ASAP7_75t_L`` 4        44     535 in 1.1, 12 in ECO 1
+xor2         ``XOR2x1_ASAP7_75t_L``  2        22     compares and parity (590 in 1.1)
+xnor2        ``XNOR2x1_ASAP7_75t_L`` 2        22     equality compares (382 in 1.1)
+and2         ``AND2x2_ASAP7_75t_L``  4        44     1,001 in 1.1, 16 in ECO 1, such as the output gating
+or2          ``OR2x2_ASAP7_75t_L``   3        33     876 in 1.1
+buf          ``BUFx6f_ASAP7_75t_L``  1        11     drives a long net or a high fanout
+tie          ``TIELOx1_ASAP7_75t_L`` 6        66     holds the inputs low, at most 24 inputs each
+============ ======================= ======== ====== ================================================
+
+The counts for 1.1 are cells of each function in its final netlist, of every drive and flavor. The complex
+cells that synthesis uses most (``AO32``, ``OA332``) are not kept as spares, since a fix rarely needs their
+exact function and two levels of the cells above replace them. All spares are LVT, so the SLVT share does
+not grow and their leakage stays small. The x1 drives are the smallest the flow allows (it bars the xp
+cells), and the flip-flop is the scan flop, so a used spare can join a chain.
+
+An island has 49 spares and 6 tie cells. Its 122 inputs (including the 9 clock pins) are tied to the tie
+cells in creation order, 24 to a tie cell, so no tie net leaves its island. The 11 islands hold 539 spares and
+66 tie cells, 605 cells in all, which is 1.9% of the 31,944 placed cells of 1.1 (taps and fill not counted).
+Cell counts in the documents give the spares separately, since they serve later changes and not the size
+target.
+
+Distance rule
+~~~~~~~~~~~~~
+
+A spare is useful only if it is close to the logic that it fixes. We bound the wire from a spare to any
+logic cell by its own delay at SS. The flow's estimate for signal wires is 32.3 ohm and 0.173 fF per um, so
+the Elmore delay of a wire of length L is 0.5 x 32.3 x 0.173 x L\ :sup:`2` fs, about 2.8 fs x L\ :sup:`2` (L
+in um). A budget of 20 ps gives 84.5 um, and the rule is 84 um (19.7 ps), Manhattan, from the centre of every
+logic cell to the centre of the nearest spare of each type. The driving spare adds its own delay on top: an
+x1 cell at SS adds about 5 ps per fF, or 0.9 ps per um of this wire, which is why each island holds a strong
+buffer for the longest nets.
+
+The islands lie where the logic is, each inside a region that bounds it:
+
+============= ================ =============================================================
+island        centre (um)      serves
+============= ================ =============================================================
+band_west     (95, 30)         ingress, delay lines and the lanes of SRAMs 0 to 2
+band_centre   (170, 30)        prior lane, group sums and the lanes of SRAMs 3 and 4
+band_east     (245, 35)        total and rounding and the lanes of SRAMs 5 to 8
+west_south    (25, 35)         weight unit and configuration (``west_units`` region)
+west_north    (25, 115)        configuration banks (``west_units`` region)
+east          (324, 60)        peak stage and egress (``east_units`` region)
+pins_0        (50, 190)        address and write-data registers at SRAM 0's pin edge
+pins_1 to 4   (109, 168, 227,  the same along the four shared pin channels
+              287; 190)
+============= ================ =============================================================
+
+The line buffer's address and write-data registers lie along the SRAMs' pin edges up to the top of the
+block, 130 um and more from the band under the bank, so each pin channel gets its own island. The region of
+an island ends 2 um from the SRAMs, as their halo does. In the final layout the rule binds at
+``u_lane_2.operand_q[23]``, a lane operand register at the mouth of the first pin channel, 78.7 um from the
+XNOR2 spares of ``band_west`` (spare check on the layout of run e7).
+
+Ties, clock pins and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, the clock pins included, is tied low. A flip-flop's D, SI and SE and the clock
+gate's ENA and SE are low, so no spare toggles and no output floats. Outputs are left unconnected, and the
+spares and tie nets are marked don't-touch in the database.
+
+We tie the clock pins rather than hang the spare flip-flops on the nearest clock leaf. The 1.1 clock tree
+then stays exactly as it was signed off, with its skew and its 8.5 ps of hold margin, and 99 idle clock
+pins draw no clock power. A fix that uses a spare flip-flop connects its clock pin to the nearest leaf net of
+its domain in metal, as part of the change that it signs off.
+
+Spare flip-flops are on no scan chain. The chain trace, the floorplan check and the netlist view check count
+them by their prefix and fail if one is on a chain, so the 5,537 chain flops and the 88 spare flops are both
+counted.
+
+Names
+~~~~~
+
+Every spare is named ``spare_<island>_<type>_<k>``, every tie cell ``spare_<island>_tie_<k>`` and the net it
+drives ``spare_<island>_low_<k>`` (a net may not share a cell's name in every netlist reader). The prefix
+``spare_`` is the specification's; sign-off's [frozen] exceptions and the project's checks use it.
+
+Goals of ECO 2
+~~~~~~~~~~~~~~
+
+* cells added: exactly 605, the planned spares and tie cells (minimum and maximum).
+* cells moved, resized and removed: 0. Every 1.1 cell is locked while the spares are legalized into free
+  sites, and no 1.1 net changes its pins.
+* nets routed again: at most 366. The 66 tie nets are new. A 1.1 net may be routed again only where the
+  router needs its track to reach a spare's pins, so the bound is the 1.1 nets with a wire on M1 to M3 within
+  0.1 um (about three M2 tracks) of a spare or tie cell, 300 in this layout. The spare check counts them from
+  the 1.1 DEF and fails if any 1.1 net whose wiring changed is not among them.
+
+The [frozen] check keeps ports, pins, pin order, outline, placement, the clock tree, the logic and the
+netlist of 1.1, with the prefix ``spare_`` as its only exception. It counts the 88 spare flip-flops and 11
+clock gates as new clock-tree sinks even though their clock pins are tied, and the 605 spare and tie cells as
+netlist changes, all under that exception.
