@@ -12,7 +12,7 @@ include eco2/checks.mk
 
 ECO2_START := $(ECO_FLOW)/9_final.odb $(ECO_FLOW)/final/inanga_hdn.spef $(ECO_FLOW)/final/inanga_hdn.def
 
-.PHONY: eco2 eco2-layout eco2-tree eco2-finish eco2-checks eco2-views eco2-equivalence eco2-signoff test-eco2-check-flow
+.PHONY: eco2 eco2-layout eco2-tree eco2-finish eco2-checks eco2-views eco2-equivalence eco2-signoff test-eco2-check-flow test-spare-scan-checks
 
 # Spares placed, tied and routed on the 1.1 database, to fill and the final netlist, DEF, SPEF and abstract
 eco2-layout: private FLOW_DIR = $(ECO2_FLOW)
@@ -102,3 +102,29 @@ test-eco2-check-flow:
 	else \
 		tail -5 $(ECO2_DIR)/checks/no_clock.log; echo "the flow check failed for another reason"; exit 1; \
 	fi
+
+# The floorplan check and the netlist view check must each fail on a 1.2 copy with a spare flop spliced into
+# chain 0 in front of its second flop
+SPLICED := $(ECO2_DIR)/checks/spliced
+SPLICE_AT := u_config.g_frame[1].table_q[212]$$_SDFF_PP0_
+test-spare-scan-checks:
+	@mkdir -p $(SPLICED)
+	python3 scripts/spoil_spares.py splice $(ECO2_FLOW)/final/inanga_hdn.def $(SPLICED)/spliced.def \
+		spare_band_west_flop_0 '$(SPLICE_AT)'
+	python3 scripts/spoil_spares.py splice $(ECO2_FLOW)/final/inanga_hdn.v $(SPLICED)/spliced.v \
+		spare_band_west_flop_0 '$(SPLICE_AT)'
+	@status=0; \
+	$(call FLOORPLAN_CHECK_CMD,$(SPLICED)/spliced.def) > $(SPLICED)/floorplan.log 2>&1 && status=1; \
+	python3 scripts/check_views_netlist.py --netlist $(SPLICED)/spliced.v --chains $(ECO2_VIEWS)/inanga_hdn_scan_chains.tsv \
+		--physical TAPCELL --physical FILLER --physical DECAP > $(SPLICED)/netlist.log 2>&1 && status=1; \
+	for case in floorplan:'^FAIL scan/spares: spare flops on the chains: spare_band_west_flop_0' \
+		netlist:'^FAIL chain/0: holds the spare flop spare_band_west_flop_0'; do \
+		name=$${case%%:*}; \
+		if grep -q "$${case#*:}" $(SPLICED)/$$name.log; then \
+			grep -h "$${case#*:}" $(SPLICED)/$$name.log; \
+		else \
+			echo "the $$name check did not fail on the spliced spare"; tail -3 $(SPLICED)/$$name.log; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "both checks failed on the spliced spare, as they must"; fi; \
+	exit $$status

@@ -54,6 +54,38 @@ elif kind == "reroute":
         sys.exit(f"net {net} has no routed wire in {source}")
     text = text[:start + statement.start()] + body + text[start + statement.end():]
 
+# A spare flop spliced into a chain right in front of a chain flop, in a DEF or a netlist
+elif kind == "splice":
+    spare, flop = rest
+    if target.endswith(".def"):
+        flop = flop.replace("[", "\\[").replace("]", "\\]")
+        start = text.index("\nNETS ")
+        end = text.index("\nEND NETS", start)
+        nets = text[start:end]
+        nets, removed = re.subn(rf"\( {re.escape(spare)} SI \) ?", "", nets, count=1)
+        nets, moved = re.subn(rf"\( {re.escape(flop)} SI \)", f"( {spare} SI )", nets, count=1)
+        if not removed or not moved:
+            sys.exit(f"no SI connection of {spare} or {flop} in {source}")
+        count = int(re.match(r"\nNETS (\d+) ;", nets).group(1))
+        nets = re.sub(r"^\nNETS \d+ ;", f"\nNETS {count + 1} ;", nets)
+        nets += f"\n    - spare_spliced ( {spare} QN ) ( {flop} SI ) + USE SIGNAL ;"
+        text = text[:start] + nets + text[end:]
+    else:
+        def statement_of(instance):
+            found = re.search(rf"^\s*\w+\s+{re.escape(instance)}\s*\(.*?\);", text, re.MULTILINE | re.DOTALL)
+            if not found:
+                sys.exit(f"{instance} not found in {source}")
+            return found
+        chain_flop = statement_of("\\" + flop + " ")
+        chain_net = re.search(r"\.SI\(([^()]*)\)", chain_flop.group(0)).group(1)
+        text = text[:chain_flop.start()] + chain_flop.group(0).replace(f".SI({chain_net})", ".SI(spare_spliced)") \
+            + text[chain_flop.end():]
+        spliced = statement_of(spare)
+        body = re.sub(r"\.SI\([^()]*\)", f".SI({chain_net})", spliced.group(0))
+        body = body.replace("(.", "(.QN(spare_spliced),\n    .", 1)
+        text = text[:spliced.start()] + body + text[spliced.end():]
+        text = re.sub(r"^(\s*wire\s)", r" wire spare_spliced;\n\1", text, count=1, flags=re.MULTILINE)
+
 else:
     sys.exit(f"unknown fault {kind}")
 
