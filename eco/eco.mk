@@ -105,7 +105,7 @@ eco-views: eco-finish
 	@$(MAKE) --no-print-directory eco-equivalence
 	tclsh flow/views_manifest.tcl $(ECO_VIEWS) $(ECO_VIEWS_CHECK) \
 		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
-		$(ASAP7_PLATFORM)/rcx_patterns.rules
+		$(ASAP7_PLATFORM)/rcx_patterns.rules eco-views eco-equivalence "the patched RTL"
 
 # Whole sign-off of the ECO configuration, into its own folder
 ECO_SIGNOFF_OUT := build/signoff_eco1

@@ -77,10 +77,11 @@ eco2-views: eco2-finish
 	@$(MAKE) --no-print-directory -o eco2-finish check-spares
 	cp $(ECO2_FLOW)/final/inanga_hdn_spares.tsv $(ECO2_VIEWS)/
 	@$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO2_VIEWS) VIEWS_CHECK_DIR=$(ECO2_VIEWS_CHECK)
+	cp $(ECO2_CHECKS)/spares.log $(ECO2_VIEWS_CHECK)/
 	@$(MAKE) --no-print-directory -o eco2-layout eco2-equivalence
 	tclsh flow/views_manifest.tcl $(ECO2_VIEWS) $(ECO2_VIEWS_CHECK) \
 		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
-		$(ASAP7_PLATFORM)/rcx_patterns.rules
+		$(ASAP7_PLATFORM)/rcx_patterns.rules eco2-views eco2-equivalence "the patched RTL"
 
 # Whole sign-off of the ECO 2 configuration, into its own folder
 ECO2_SIGNOFF_OUT := build/signoff_eco2

@@ -1,6 +1,10 @@
 # Manifest of the hand-off views, written once they are read back and the netlist is proved.
-# Arguments: the views folder, the folder of the read-back logs, the commit and the extraction rules.
-lassign $argv views_dir check_dir commit rcx_rules
+# Arguments: the views folder, the folder of the read-back logs, the commit, the extraction rules and, for a
+# later release, the make targets of its views and of its proof and what the netlist was proved against.
+lassign $argv views_dir check_dir commit rcx_rules views_target proof_target reference_design
+if {$views_target eq ""} { set views_target views }
+if {$proof_target eq ""} { set proof_target equivalence-final }
+if {$reference_design eq ""} { set reference_design "the RTL" }
 
 proc read_text {file_name} {
     set channel [open $file_name]
@@ -78,6 +82,10 @@ set rows [list \
     [list inanga_hdn.spef "Parasitics of the final routed block" all "SS and FF, one RC model" $commit] \
     [list inanga_hdn_func.sdc "Constraints, stand-alone" func "SS and FF" $commit] \
     [list inanga_hdn_shift.sdc "Constraints, stand-alone" shift "SS and FF" $commit]]
+set spares [file exists $views_dir/inanga_hdn_spares.tsv]
+if {$spares} {
+    lappend rows [list inanga_hdn_spares.tsv "Spare and tie cells: instance, island, type, cell, origin, orientation" all none $commit]
+}
 
 foreach row [lrange $rows 1 end] {
     if {![file exists $views_dir/[lindex $row 0]]} { error "[lindex $row 0] is missing from $views_dir" }
@@ -88,10 +96,12 @@ set results {}
 foreach {log pattern} {
     block.log {^(ports:|check_views_block:)}
     gds.log {^(top |check_views_gds:)}
-    netlist.log {^([0-9]+ of |check_views_netlist:)}
+    netlist.log {^([0-9]+ of |[0-9]+ spare flip-flops|check_views_netlist:)}
     timing_func.log {^(spef:|worst slack|check_views_timing:)}
     timing_shift.log {^(worst slack|check_views_timing:)}
+    spares.log {^(pass count|pass ties|pass outputs|pass scan|pass disturbed|CHECK SPARES)}
 } {
+    if {$log eq "spares.log" && !$spares} continue
     foreach line [split [read_text $check_dir/$log] \n] {
         if {[regexp $pattern $line]} { lappend results "   [file rootname $log]: $line" }
     }
@@ -101,7 +111,7 @@ set out [open $views_dir/MANIFEST.rst w]
 puts $out "Inanga-HDN hand-off views
 =========================
 
-These are the views of the routed block ``inanga_hdn``, collected by ``make views`` from the final
+These are the views of the routed block ``inanga_hdn``, collected by ``make $views_target`` from the final
 database of the flow at commit $commit.
 
 [table $rows]
@@ -129,9 +139,11 @@ Read back
 - The netlist and the scan chain table. The chains are traced again on the netlist, and no tap, fill or
   decap cell is left in it.
 - The netlist, the SPEF and each SDC in a fresh timer with the kit's libraries. The SDC sources nothing,
-  every object it names exists, every net with a load has parasitics, and paths are found at SS and FF.
+  every object it names exists, every net with a load has parasitics, and paths are found at SS and FF.[expr {$spares ? "
+- The spare list, written by the spare check (``make check-spares``) from the final DEF, after it checked
+  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist." : ""}]
 
-``make equivalence-final`` proved the netlist equal to the RTL with ``scan_en`` held at 0 and the scan
+``make $proof_target`` proved the netlist equal to $reference_design with ``scan_en`` held at 0 and the scan
 outputs left out.
 
 ::
