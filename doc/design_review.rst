@@ -221,6 +221,63 @@ missing or broken prior, an all-zero histogram, minimums of 4095 and 1, and a re
      - Fixed in the interface document and the integration notes.
      - none
 
+ECO 2: spare cells
+------------------
+
+ECO 2 had no separate plan review. The findings below came up while its stage and checks were brought up
+(runs/eco2.rst), from failing runs and from reading the checks against a block with spares. Each has a fix
+and a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Each tie net had the name of its tie cell, and sign-off's netlist reader refuses a net and a cell of
+       the same name, so equiv, rtl and frozen could not run (run e6).
+     - serious
+     - Tie nets are named ``spare_<island>_low_<k>``.
+     - sign-off equiv, rtl and frozen on the 1.2 netlist; the spare check's naming rule
+   * - S2
+     - The spare flip-flops' tied clock pins are unclocked registers to the timer, so the flow check failed
+       on the 1.2 database.
+     - minor
+     - The flow check counts unclocked pins of ``spare_`` flops apart and fails on any other.
+     - ``make test-eco2-check-flow`` (1.2 database, constraints without a clock)
+   * - S3
+     - The clock check took the mean arrival over every register, which is ``-inf`` once a clock pin is tied.
+     - minor
+     - Spare flops are left out of the clock check and counted.
+     - clock check on the 1.2 database in ``make eco2-checks``
+   * - S4
+     - A spare flip-flop is a scan flop, so a chain could take one in, and the chain trace would then count it
+       as a chain flop.
+     - serious
+     - The chain trace, the floorplan check and the netlist view check fail on a spare on a chain.
+     - ``make test-spare-scan-checks``; the spare check's scan item
+   * - S5
+     - Routing the tie nets may move wires of 1.1 anywhere, which the goal alone would not show.
+     - minor
+     - The spare check fails if a 1.1 net whose wiring changed has no wire on M1 to M3 within 0.1 um of a
+       spare; the goal bounds the count.
+     - ``make test-check-spares`` (rerouted case); sign-off goals
+   * - S6
+     - Every make call rewrote the patched source copy, which the sign-off runs of 1.1 and 1.2 read while
+       the checks of the other levels run beside them.
+     - serious for the release run
+     - The copy is made in a folder of its own and replaces the old one only if it differs.
+     - release run s12, in which checks and sign-offs ran side by side
+   * - S7
+     - No fix has been made with the spares, so a spare's timing and the metal-only flow are untried.
+     - open
+     - None yet; the integration notes give the flow.
+     - none
+
 Noted without a fault
 ---------------------
 

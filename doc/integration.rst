@@ -2,11 +2,25 @@ Integration notes
 =================
 
 Inanga-HDN is delivered as a routed flat block on ASAP7. These notes add what chip integration needs
-beyond the interface document. They describe release 1.1, which is ECO 1 (the minimum peak height) made on
-the routed database of release 1.0.
+beyond the interface document. They describe release 1.2, which adds spare cells (ECO 2) to the routed
+database of release 1.1. Release 1.1 is ECO 1 (the minimum peak height) made on the routed database of
+release 1.0.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+* The block holds 539 spare cells and 66 tie cells in 11 islands (see Spare cells below). They have no
+  function: every input is tied low and every output is open. The netlist has 605 more cells, 32,549 in all
+  beside taps and fill, of which 31,944 are the cells of 1.1.
+* Nothing else changed. Ports, pins, outline, abstract, supply pins, clock tree, scan chains and every cell
+  of 1.1 are where they were, and timing, drop and power are those of 1.1 to within 1 uW. Scan patterns of
+  1.1 still apply, since the spare flip-flops are on no chain.
+* The netlist, SPEF, DEF, timing views and GDS are new. They come from ``make eco2-views``, in
+  ``build/eco2/views``, with the spare list ``inanga_hdn_spares.tsv``. ``make eco-views`` still builds the
+  views of release 1.1 and ``make views`` those of 1.0.
+
+Changes from release 1.0 to 1.1
+-------------------------------
 
 * Configuration word 19 is no longer ignored. Its bits 11:0 are the minimum peak height, and bits 35:12 stay
   reserved. A host that sends anything but 0 there changes the output, so every configuration packet must
@@ -66,7 +80,8 @@ Clock insertion and skew
 
 The block has its own clock tree from ``clk``. The chip balances its clock to the block's mean arrival at
 the registers, which is also the reference of the port budgets above. Figures of the whole sign-off of the
-ECO configuration in run s11 on the routed block of release 1.1 (1.0's, from run s9, in brackets):
+ECO 1 configuration in run s11 on the routed block of release 1.1 (1.0's, from run s9, in brackets). The
+spares of release 1.2 leave them unchanged to 0.1 ps (run s13), since their clock pins are tied.
 
 =============================================== ===================== =====================
 item                                            SS                    FF
@@ -89,9 +104,9 @@ straps join every M9 strap of a net above the SRAM bank, so the chip may feed th
 Sign-off assumes that the chip's bumps lie on a 45 um grid, with VDD at (22.5 + 45 i, 22.5 + 45 j) um and
 VSS at (45 + 45 i, 45 + 45 j) um from the block's origin. Each bump is a 16 um pad that lands on the one or
 two M9 straps beneath it (55 VDD and 40 VSS points). With ideal bumps the block's static drop is 1.57% on
-VDD (11.0 mV) and 1.77% on VSS (12.4 mV) in release 1.1 as in 1.0 (run s11), against the 3% that the
-specification allows the block. The
-chip's grid and package drop add to it, so the chip must budget them on top. The chip must also place the
+VDD (11.0 mV) and 1.77% on VSS (12.4 mV) in release 1.2 as in 1.1 and 1.0 (runs s13 and s11), against
+the 3% that the specification allows the block. The chip's grid and package drop add to it, so the chip must
+budget them on top. The chip must also place the
 block so that its bumps fall as assumed, or check the drop again.
 
 =========================================== =============================================
@@ -112,17 +127,19 @@ two edges after ``rst_n`` is sampled high (see the interface document, Reset). T
 power-up. ``scan_en`` high selects shift, at a 10 ns clock. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]`` through every flip-flop but the synchronizer's first stage, 693 flip-flops in chain 0 and
 692 in each of the others (5,537 in all). A chain's output is the complement of its input where the table
-says so (ASAP7's scan flip-flop has only an inverting output), which in release 1.1 is every chain. ``make scan-shift`` simulates a shift through
-every chain of the final netlist.
+says so (ASAP7's scan flip-flop has only an inverting output), which in releases 1.1 and 1.2 is every
+chain. The 88 spare flip-flops are on no chain. ``make scan-shift`` simulates a shift through every chain of
+the final netlist.
 
 Views
 -----
 
-``make eco-views`` collects the hand-off views of release 1.1 in ``build/eco1/views``. It reads each of them
-back in a fresh tool session (``make check-views`` on that folder) and proves the final netlist equal to the
-patched RTL with ``scan_en`` held at 0 (``make eco-equivalence``). Only then does it write ``MANIFEST.rst``,
-which repeats the table below with the commit that every file came from and lists what was read back.
-``make views`` does the same for release 1.0 in ``build/views``.
+``make eco2-views`` collects the hand-off views of release 1.2 in ``build/eco2/views``. It runs the spare
+check, reads each view back in a fresh tool session (``make check-views`` on that folder) and proves the
+final netlist equal to the patched RTL with ``scan_en`` held at 0 (``make eco2-equivalence``). Only then does
+it write ``MANIFEST.rst``, which repeats the table below with the commit that every file came from and lists
+what was read back. ``make eco-views`` does the same for release 1.1 in ``build/eco1/views`` and ``make
+views`` for release 1.0 in ``build/views``.
 
 ==============================  ===========================================  ===========  =======================
 File                            Contents                                     Mode         Corner
@@ -136,6 +153,8 @@ File                            Contents                                     Mod
 ``inanga_hdn.spef``             parasitics of the routed block               all          SS and FF, one RC model
 ``inanga_hdn_func.sdc``         constraints, stand-alone                     func         SS and FF
 ``inanga_hdn_shift.sdc``        constraints, stand-alone                     shift        SS and FF
+``inanga_hdn_spares.tsv``       spare and tie cells: name, island, type,     all          none
+                                cell, origin, orientation (1.2 only)
 ==============================  ===========================================  ===========  =======================
 
 The GDS has the top cell ``inanga_hdn`` and the kit's layer map. Every pin carries a text label on the label
@@ -168,6 +187,32 @@ other file. Times are in ps and loads in fF, as in the ASAP7 libraries. The port
 pin of one register, the one nearest the mean clock arrival, so an SDC reads only with the delivered netlist
 linked. The driving cell is named without its library, so either corner's libraries serve.
 
+Spare cells
+-----------
+
+Release 1.2 holds 11 islands of spare cells for a later fix in metal only. Each island has 8 scan
+flip-flops (SDFHx1), a clock gate (ICGx1), 8 inverters, 6 NAND2, 6 NOR2, 4 AOI22, 4 OAI22, 2 XOR2, 2 XNOR2,
+4 AND2, 3 OR2 and one BUFx6f, all LVT, and 6 TIELOx1 tie cells. A fix of up to 40 gates and 8 flip-flops
+inside one unit fits one island, and every logic cell has a spare of each type within 84 um. The islands lie
+in the band under the SRAM bank (``band_west``, ``band_centre``, ``band_east``), in the west units
+(``west_south``, ``west_north``), at the east edge (``east``) and along the SRAMs' pin edges (``pins_0`` to
+``pins_4``). ``inanga_hdn_spares.tsv`` among the views lists every cell with its place; the specification
+(Spare cells) gives the derivation.
+
+Spares are named ``spare_<island>_<type>_<k>``, their tie cells ``spare_<island>_tie_<k>`` and the tie nets
+``spare_<island>_low_<k>``. Every input, clock pins included, is on a tie net of its island, and every output
+is open. The spares are don't-touch in the database, so a timing repair of the chip must not remove them.
+Equivalence checks see them as logic with no observable output. Timing sees the flip-flops as unclocked
+registers (``check_setup`` lists their 88 clock pins) and nothing else.
+
+A fix with spares changes only wiring. It disconnects the chosen spares' inputs from their tie nets,
+connects them and their outputs to the design's nets, and hangs a spare flip-flop's clock pin on the
+nearest leaf net of its clock domain. Wires and vias from M1 to M7 may change, and so may the tie nets;
+cells, their placement and fill, and the M8 and M9 grid may not. Its sign-off keeps, against the 1.2 DEF,
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers`` in [frozen], with the
+changed layers named in ``layers``. The clock-tree sinks that the fix adds go under ``except``, and the
+tree's skew at those leaves must be checked again.
+
 What is not delivered or not checked
 ------------------------------------
 
@@ -179,6 +224,8 @@ What is not delivered or not checked
   the cells' pins and takes the SRAMs as black boxes with their LEF pins.
 * Antennas. The kit has no antenna rules, so no antenna check was made.
 * Dynamic drop and electromigration. Only the static drop at the sustained run's power was checked.
-* Open items. signoff/pending is empty. The one mutant that survives the sign-off draw of release 1.1,
-  which its bars allow, is proved to change no output (``make eco-mutant-proof``, runs/eco1.rst), with
+* Spares in use. No fix has been made with the spares, so no metal-only change has been tried on this
+  database, and a spare's timing is known only once it is wired.
+* Open items. signoff/pending is empty. The one mutant that survives the sign-off draw of releases 1.1 and
+  1.2, which its bars allow, is proved to change no output (``make eco-mutant-proof``, runs/eco1.rst), with
   ``scan_en`` held at 0 and each clock gate read as the enable of its flip-flops.

@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Built and signed off from commit c1160e1 (run s13: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout, which rebuilds 1.0, makes ECO 1 on it and ECO 2 on that, and signs off, checks and builds the views
+of all three). The commit that carries these notes adds only run records and documents to it.
+
+Inanga-HDN 1.2 adds spare cells for a later fix in metal only, and changes no function. Eleven islands hold
+539 spares (88 scan flip-flops, 11 clock gates and 440 gates) and 66 tie cells, all LVT, 1.9% of the cells of
+1.1, with every input tied low and every output open. The change is ECO 2 on the released 1.1 database: 605
+cells added, none removed, resized or moved, 85 nets routed again (66 of them the new tie nets), and the
+pins, outline, placement, clock tree, logic and netlist of 1.1 unchanged but for the spares.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, S12_ECO2_COUNTS
+setup at SS, func / shift                +47.1 ps / +528.7 ps
+hold at FF, both modes                   +8.5 ps
+static drop, VDD / VSS                   1.57% / 1.77%
+SRAM read data to lane operand           +519.3 ps (estimate)
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              25,019 / 31,944, and 605 spare and tie cells
+utilization, routed                      46.93%
+SLVT share                               15.53%
+power on the sustained run               65.2 mW, 54.2 mW of it the SRAMs
+spares, worst distance to a logic cell   78.7 um (rule: 84 um)
+scan chains                              one of 693 flops and seven of 692; spares on none
+======================================== ============================================
+
+Changes for integration (doc/integration.rst): the netlist, SPEF, timing views and GDS are new, and the
+views hold a list of the spare cells. Ports, pins, abstract, supply pins, clock tree and scan chains are those
+of 1.1, so its scan patterns still apply.
+
+Open items of 1.2:
+
+* No fix has been made with the spares yet, so the metal-only flow that the integration notes describe has
+  not been tried.
+* As for 1.1: the one surviving mutant is proved outside the release run, the chaos run with seed 3 runs
+  only on 1.0, the SRAM has only a typical timing view, the GDS holds empty SRAM cells, LVS takes the SRAMs
+  as black boxes, and the kit has no antenna rules.
+
 Version 1.1
 -----------
 

@@ -34,3 +34,7 @@ ci4,2026-12-20,commit 8de1bbd from a clean clone (CI with the ECO's bench; 6 min
 s10,2026-12-20,trial of release 1.1: make signoff --record from a clean checkout of caf9fb9 (54 min),sign-off,47.1,0.0,8.5,0,0,4977.9,31944,46.82,519.3,release_1_1.rst
 s11,2026-12-20,release 1.1: make signoff --record from a clean checkout of 7e17b4d (55 min),sign-off,47.1,0.0,8.5,0,0,4977.9,31944,46.82,519.3,release_1_1.rst
 ci5,2026-12-20,commit 7ac373d (release 1.1 record) from a clean clone (CI; 5 min 58 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_1.rst
+e6,2026-12-20,ECO 2 stage: 605 spare and tie cells; tie nets named as their cells (sign-off t3 could not read the netlist),eco_route,40.5,0.0,8.8,,0,5060.0,32549,46.93,519.0,eco2.rst
+e7,2026-12-20,ECO 2 stage: tie nets renamed; sign-off t4 (30 passed; no record row yet) and t5 (frozen and faults),sign-off,47.1,0.0,8.5,,0,5060.0,32549,46.93,519.0,eco2.rst
+s12,2026-12-20,trial of release 1.2: make signoff --record from a clean checkout of 9218300; stopped in the 1.1 sign-off (1.2 manifest lacked the spare list),checks,,,,,,5060.0,32549,46.93,519.3,eco2.rst
+s13,2026-12-20,release 1.2: make signoff --record from a clean checkout of c1160e1 (66 min),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,release_1_2.rst

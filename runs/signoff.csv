@@ -29,3 +29,18 @@ inanga_hdn_eco1,setup_slack_ns,0.04707
 inanga_hdn_eco1,synth_cells,25019
 inanga_hdn_eco1,timed_endpoints,23278
 inanga_hdn_eco1,wire_length_um,444094
+inanga_hdn_eco2,bench_histogram_interval_cycles,33
+inanga_hdn_eco2,bench_latency_cycles,18
+inanga_hdn_eco2,cell_area_um2,5060
+inanga_hdn_eco2,core_area_um2,76179.9
+inanga_hdn_eco2,die_area_um2,78634
+inanga_hdn_eco2,excepted_endpoints,4
+inanga_hdn_eco2,exceptions,6
+inanga_hdn_eco2,hold_slack_ns,0.00848
+inanga_hdn_eco2,max_delays_ns,0.941176
+inanga_hdn_eco2,period_ns,0.941176
+inanga_hdn_eco2,power_mw,65.2083
+inanga_hdn_eco2,setup_slack_ns,0.04707
+inanga_hdn_eco2,synth_cells,25019
+inanga_hdn_eco2,timed_endpoints,23278
+inanga_hdn_eco2,wire_length_um,444622
