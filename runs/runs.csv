@@ -38,3 +38,4 @@ e6,2026-12-20,ECO 2 stage: 605 spare and tie cells; tie nets named as their cell
 e7,2026-12-20,ECO 2 stage: tie nets renamed; sign-off t4 (30 passed; no record row yet) and t5 (frozen and faults),sign-off,47.1,0.0,8.5,,0,5060.0,32549,46.93,519.0,eco2.rst
 s12,2026-12-20,trial of release 1.2: make signoff --record from a clean checkout of 9218300; stopped in the 1.1 sign-off (1.2 manifest lacked the spare list),checks,,,,,,5060.0,32549,46.93,519.3,eco2.rst
 s13,2026-12-20,release 1.2: make signoff --record from a clean checkout of c1160e1 (66 min),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,release_1_2.rst
+ci6,2026-12-20,commit f3f26aa (release 1.2 record) from a clean clone (CI; 5 min 39 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_2.rst
