@@ -56,7 +56,7 @@ eco2-checks: eco2-finish
 
 # Equivalence of the 1.2 routed netlist with the patched RTL, as for 1.1
 eco2-equivalence: private FLOW_DIR = $(ECO_FLOW)
-eco2-equivalence: private EQ_DIR = $(realpath $(ECO2_FLOW))/eqcheck
+eco2-equivalence: private EQ_DIR = $(ECO2_EQ_DIR)
 eco2-equivalence: private EQ_NETLIST = $(ECO2_FLOW)/final/inanga_hdn.v
 eco2-equivalence: eco2-layout
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
