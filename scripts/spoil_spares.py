@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad copies of the block's netlist and DEF, on which the spare check must fail."""
+"""Bad copies of the block's netlist, DEF and spare map, on which the spare check must fail."""
 import re
 import sys
 
@@ -7,13 +7,16 @@ kind, source, target, *rest = sys.argv[1:]
 with open(source) as stream:
     text = stream.read()
 
-# One input of a spare left floating
-if kind == "float":
-    instance, pin = rest
+# One input of a spare left floating, or put on another net
+if kind in ("float", "connect"):
+    if len(rest) != (3 if kind == "connect" else 2):
+        sys.exit(f"{kind} takes an instance, a pin{' and a net' if kind == 'connect' else ''}")
+    instance, pin = rest[:2]
+    net = rest[2] if kind == "connect" else ""
     statement = re.search(rf"^\s*\w+\s+{re.escape(instance)}\s*\(.*?\);", text, re.MULTILINE | re.DOTALL)
     if not statement:
         sys.exit(f"{instance} not found in {source}")
-    body, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}()", statement.group(0))
+    body, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}({net})", statement.group(0))
     if count != 1:
         sys.exit(f"{instance} has no connection on {pin}")
     text = text[:statement.start()] + body + text[statement.end():]
@@ -85,6 +88,21 @@ elif kind == "splice":
         body = body.replace("(.", "(.QN(spare_spliced),\n    .", 1)
         text = text[:spliced.start()] + body + text[spliced.end():]
         text = re.sub(r"^(\s*wire\s)", r" wire spare_spliced;\n\1", text, count=1, flags=re.MULTILINE)
+
+# A gate of a spare map given to another spare
+elif kind == "remap":
+    gate, spare = rest
+    lines = text.splitlines(keepends=True)
+    count = 0
+    for number, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "gate" and len(fields) > 2 and fields[1] == gate:
+            fields[2] = spare
+            lines[number] = "\t".join(fields) + "\n"
+            count += 1
+    if count != 1:
+        sys.exit(f"{count} gates named {gate} in {source}")
+    text = "".join(lines)
 
 else:
     sys.exit(f"unknown fault {kind}")
