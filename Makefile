@@ -10,6 +10,7 @@ include tools/mutant_proof.mk
 include tools/mutant_proof_flat.mk
 include eco/eco.mk
 include eco2/eco2.mk
+include eco3/eco3.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them
@@ -97,28 +98,25 @@ test-check-clock: cts
 		grep '^FAIL' $(FLOW_DIR)/bad_clock.log; echo "check_clock failed the bad input, as it must"; \
 	fi
 
-# Everything from synthesis to the hand-off views of releases 1.0, 1.1 and 1.2, then the three sign-offs and the
-# project's own checks of each level. The sign-offs run one after another in the background, since a --record
-# run rewrites runs/signoff.csv, and the checks and views of the three levels run beside them. All of them run;
-# the target fails if any of them failed.
+# Everything from synthesis to the hand-off views of releases 1.0 to 1.3, the project's own checks of each level,
+# then the four sign-offs, one whole sign-off at a time. The checks run first because the sign-offs' fault checks
+# patch the sources and the patched copies in place, which the four-state runs and the proofs read. All of them
+# run; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-SIGNOFF_LANE := build/signoff_lane.log
-signoff: finish eco-finish eco2-finish
+signoff: finish eco-finish eco2-finish eco3-finish eco3-synth
 	@status=0; \
-	{ lane=0; \
-		$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || lane=1; \
-		grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
-		$(MAKE) --no-print-directory -o eco-finish eco-signoff || lane=1; \
-		$(MAKE) --no-print-directory -o eco2-finish eco2-signoff || lane=1; \
-		exit $$lane; } > $(SIGNOFF_LANE) 2>&1 & lane=$$!; \
 	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views \
-		eco-checks eco-fourstate eco-views eco2-checks eco2-views; do \
+		eco-checks eco-fourstate eco-views eco2-checks eco2-views eco3-checks eco3-fourstate eco3-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	wait $$lane || status=1; \
-	echo "Sign-offs of 1.0, 1.1 and 1.2:"; cat $(SIGNOFF_LANE); \
+	echo "Sign-offs of 1.0, 1.1, 1.2 and 1.3:"; \
+	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
+	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory -o eco-finish eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -o eco2-finish eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory -o eco3-finish -o eco3-synth eco3-signoff || status=1; \
 	exit $$status
 
 # Static drop of the grid on the placed design, fed at the sign-off bumps
