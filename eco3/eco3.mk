@@ -117,7 +117,7 @@ eco3-views: eco3-finish
 	@$(MAKE) --no-print-directory -o eco3-layout eco3-equivalence
 	tclsh flow/views_manifest.tcl $(ECO3_VIEWS) $(ECO3_VIEWS_CHECK) \
 		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
-		$(ASAP7_PLATFORM)/rcx_patterns.rules eco3-views eco3-equivalence "the ECO 3 patched RTL"
+		$(ASAP7_PLATFORM)/rcx_patterns.rules eco3-views eco3-equivalence "the ECO 3 patched RTL" check-spares-eco3
 
 # Whole sign-off of the ECO 3 configuration, into its own folder
 ECO3_SIGNOFF_OUT := build/signoff_eco3

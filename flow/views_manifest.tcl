@@ -1,8 +1,10 @@
 # Manifest of the hand-off views, written once they are read back and the netlist is proved.
 # Arguments: the views folder, the folder of the read-back logs, the commit, the extraction rules and, for a
-# later release, the make targets of its views and of its proof and what the netlist was proved against.
-lassign $argv views_dir check_dir commit rcx_rules views_target proof_target reference_design
+# later release, the make targets of its views and of its proof, what the netlist was proved against and the
+# target of its spare check.
+lassign $argv views_dir check_dir commit rcx_rules views_target proof_target reference_design spares_target
 if {$views_target eq ""} { set views_target views }
+if {$spares_target eq ""} { set spares_target check-spares }
 if {$proof_target eq ""} { set proof_target equivalence-final }
 if {$reference_design eq ""} { set reference_design "the RTL" }
 
@@ -99,7 +101,7 @@ foreach {log pattern} {
     netlist.log {^([0-9]+ of |[0-9]+ spare flip-flops|check_views_netlist:)}
     timing_func.log {^(spef:|worst slack|check_views_timing:)}
     timing_shift.log {^(worst slack|check_views_timing:)}
-    spares.log {^(pass count|pass ties|pass outputs|pass scan|pass disturbed|CHECK SPARES)}
+    spares.log {^(pass count|pass gates|pass loads|pass ties|pass outputs|pass scan|pass disturbed|UNMET distance:|CHECK SPARES)}
 } {
     if {$log eq "spares.log" && !$spares} continue
     foreach line [split [read_text $check_dir/$log] \n] {
@@ -140,8 +142,8 @@ Read back
   decap cell is left in it.
 - The netlist, the SPEF and each SDC in a fresh timer with the kit's libraries. The SDC sources nothing,
   every object it names exists, every net with a load has parasitics, and paths are found at SS and FF.[expr {$spares ? "
-- The spare list, written by the spare check (``make check-spares``) from the final DEF, after it checked
-  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist." : ""}]
+- The spare list, written by the spare check (``make $spares_target``) from the final DEF, after it checked
+  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist[expr {$spares_target eq "check-spares" ? "" : ", and the used spares' gates and loads against the spare map"}]." : ""}]
 
 ``make $proof_target`` proved the netlist equal to $reference_design with ``scan_en`` held at 0 and the scan
 outputs left out.
