@@ -278,6 +278,105 @@ and a test.
      - None yet; the integration notes give the flow.
      - none
 
+ECO 3: the missing second peak, in metal only
+---------------------------------------------
+
+The plan of ECO 3 (the RTL change, the gates of the fix in ``eco3/cone.tsv``, the choice of spares and the
+metal-only stage) was read against the interface document, the 1.2 netlist and a timing report of the 1.2
+database before the stage was written. T1 to T8 came from that reading. T9 and T10 came from the first trial
+of the stage (runs/eco3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A zero height stands for "fewer than two maxima" only if no local maximum can have height 0.
+     - serious
+     - None needed: a maximum is higher than its left neighbour, and the left neighbour of bin 0 is 0, so its
+       height is at least 1. The RTL comment and the interface document say so.
+     - second run, an all-zero histogram and a histogram with one maximum in bin 0
+   * - T2
+     - Equal heights: a second maximum that ties the first must still count as present.
+     - minor
+     - None needed: the rank keeps the lower bin, and the held second then has the tied height, not 0.
+     - second run, the tied case
+   * - T3
+     - The scan flops have only QN, so the gates see the held bits inverted; a fix written for true bits
+       would force 0 instead of 127.
+     - serious
+     - The cone reads QN and each bin bit is a NAND of its inverted bit and "second present".
+     - the ECO's equivalence proof; sign-off equiv and rtl on the ECO 3 configuration
+   * - T4
+     - Forcing 127 at the output register would need a flip-flop to carry the flag down the pipeline.
+     - minor
+     - The force is at the D pins of the first final register (``second_bin_final_q``), which loads from the
+       held second peak in the same cycle as before, so no flop is used.
+     - second run; equivalence
+   * - T5
+     - The east island holds 6 NAND2, and the cone needs 14 two-input NANDs.
+     - minor
+     - AOI22 and OAI22 spares with their input pairs shorted act as NAND2. The island has no NAND2, AOI22 or
+       OAI22 left afterwards.
+     - the spare check's count by type on 1.3
+   * - T6
+     - The twelve height nets and seven bin nets gain 30 to 60 um of wire, which slows their paths into the
+       peak ranking.
+     - minor
+     - None needed: their worst setup slack on 1.2 was 378 ps.
+     - sign-off slack on 1.3
+   * - T7
+     - One AOI22x1 drives the "second present" net into 14 input pins.
+     - minor
+     - None needed: the net stays inside the island (about 5 um), and its slew is inside the limits.
+     - sign-off electrical check; the stage's net table
+   * - T8
+     - The new paths end on registers whose hold slack was 28 ps with one inverter in the path.
+     - minor
+     - None needed: the cone only lengthens them. The stage stops on a hold miss at a new path, since hold may
+       be repaired only with spare buffers or inverter pairs.
+     - the ECO 3 stage's path report; sign-off slack at FF
+   * - T9
+     - The old D nets lose their load, so their wires end on a pin of another net, a short, unless they are
+       routed again.
+     - serious
+     - Every net whose pins change loses its wires and is routed again.
+     - sign-off LVS and DRC on 1.3
+   * - T10
+     - Routing the old D nets again removes their wires on M5 to M7, so those masks change however the new
+       nets are routed. A trial that barred M6 and M7 to the new nets still changed them, and moved two more
+       nets.
+     - minor
+     - The [frozen] table keeps V7, M8, V8 and M9, the power grid's layers.
+     - sign-off frozen on the ECO 3 configuration
+   * - T11
+     - A tie net can lose every input; its tie cell then drives nothing.
+     - minor
+     - The cell stays as an idle spare tie, and the spare check lists it.
+     - the spare check on 1.3
+   * - T12
+     - Once the east island's NAND2, AOI22 and OAI22 spares are used, the east units have none of those types
+       within 84 um.
+     - minor
+     - Stated in the specification and the integration notes, which give the nearest islands left.
+     - the spare check's distance item on 1.3
+   * - T13
+     - A model error in the new rule would hide the same error in the RTL.
+     - minor
+     - The second run checks the field's value in each named case as well as comparing with the model.
+     - second run; fault eco3_second_missing_kept
+   * - T14
+     - The interface said that a minimum peak height of 0 gives exactly the output of release 1.0, which is
+       no longer true for the second-peak field.
+     - editorial
+     - Fixed in the interface document and the integration notes.
+     - none
+
 Noted without a fault
 ---------------------
 

@@ -2,12 +2,29 @@ Integration notes
 =================
 
 Inanga-HDN is delivered as a routed flat block on ASAP7. These notes add what chip integration needs
-beyond the interface document. They describe release 1.2, which adds spare cells (ECO 2) to the routed
-database of release 1.1. Release 1.1 is ECO 1 (the minimum peak height) made on the routed database of
-release 1.0.
+beyond the interface document. They describe release 1.3, a fix of the second-peak field (ECO 3) made in
+metal only with spare cells on the routed database of release 1.2. Release 1.2 added the spare cells (ECO 2)
+to release 1.1, which is ECO 1 (the minimum peak height) made on the routed database of release 1.0.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+* A window with fewer than two local maxima now sends 127 in the closing word's second-peak field, where
+  1.2 sent 0 (interface document, Second peak). A second peak in bin 0 is still sent as 0. The depth
+  post-processor can take 127 as "no second return". Everything else in the output is unchanged.
+* The change is in metal only. 18 spare cells of the ``east`` island were wired into the peak stage, and 48
+  nets were routed again: the 18 new nets, 19 nets of the held second peak's flip-flops that gained a spare
+  input, 7 nets that lost a D pin and 4 tie nets. No cell was added, removed, moved or resized, and fill,
+  ports, pins, outline, clock tree and scan chains are those of 1.2. The wiring changed on M1 to M7; V7, M8,
+  V8 and M9 are unchanged.
+* Timing, drop and power are those of 1.2 to within 4 uW. The new paths have 466 ps of setup slack at SS and
+  43 ps of hold slack at FF. Scan patterns of 1.1 and 1.2 still apply.
+* The netlist, SPEF, DEF, timing views and GDS are new. They come from ``make eco3-views``, in
+  ``build/eco3/views``, with the list of the 587 spare and tie cells left. ``make eco2-views``,
+  ``make eco-views`` and ``make views`` still build the views of releases 1.2, 1.1 and 1.0.
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 * The block holds 539 spare cells and 66 tie cells in 11 islands (see Spare cells below). They have no
   function: every input is tied low and every output is open. The netlist has 605 more cells, 32,549 in all
@@ -24,7 +41,8 @@ Changes from release 1.0 to 1.1
 
 * Configuration word 19 is no longer ignored. Its bits 11:0 are the minimum peak height, and bits 35:12 stay
   reserved. A host that sends anything but 0 there changes the output, so every configuration packet must
-  now carry the intended minimum. A minimum of 0 gives exactly the output of release 1.0.
+  now carry the intended minimum. In release 1.1 a minimum of 0 gives exactly the output of release 1.0.
+  From release 1.3 the second-peak field differs from 1.0 whatever the minimum.
 * A closing word with position 2047 and depth 0 means no return. The post-processor must read the position,
   not the depth, since a depth of 0 is also a valid return.
 * The ports, pins, outline, abstract, supply pins and clock tree are those of release 1.0. The tree's
@@ -134,12 +152,12 @@ the final netlist.
 Views
 -----
 
-``make eco2-views`` collects the hand-off views of release 1.2 in ``build/eco2/views``. It runs the spare
+``make eco3-views`` collects the hand-off views of release 1.3 in ``build/eco3/views``. It runs the spare
 check, reads each view back in a fresh tool session (``make check-views`` on that folder) and proves the
-final netlist equal to the patched RTL with ``scan_en`` held at 0 (``make eco2-equivalence``). Only then does
-it write ``MANIFEST.rst``, which repeats the table below with the commit that every file came from and lists
-what was read back. ``make eco-views`` does the same for release 1.1 in ``build/eco1/views`` and ``make
-views`` for release 1.0 in ``build/views``.
+final netlist equal to the ECO 3 patched RTL with ``scan_en`` held at 0 (``make eco3-equivalence``). Only
+then does it write ``MANIFEST.rst``, which repeats the table below with the commit that every file came from
+and lists what was read back. ``make eco2-views``, ``make eco-views`` and ``make views`` do the same for
+releases 1.2, 1.1 and 1.0 in ``build/eco2/views``, ``build/eco1/views`` and ``build/views``.
 
 ==============================  ===========================================  ===========  =======================
 File                            Contents                                     Mode         Corner
@@ -153,8 +171,8 @@ File                            Contents                                     Mod
 ``inanga_hdn.spef``             parasitics of the routed block               all          SS and FF, one RC model
 ``inanga_hdn_func.sdc``         constraints, stand-alone                     func         SS and FF
 ``inanga_hdn_shift.sdc``        constraints, stand-alone                     shift        SS and FF
-``inanga_hdn_spares.tsv``       spare and tie cells: name, island, type,     all          none
-                                cell, origin, orientation (1.2 only)
+``inanga_hdn_spares.tsv``       spare and tie cells left: name, island,      all          none
+                                type, cell, origin, orientation (1.2, 1.3)
 ==============================  ===========================================  ===========  =======================
 
 The GDS has the top cell ``inanga_hdn`` and the kit's layer map. Every pin carries a text label on the label
@@ -205,13 +223,44 @@ is open. The spares are don't-touch in the database, so a timing repair of the c
 Equivalence checks see them as logic with no observable output. Timing sees the flip-flops as unclocked
 registers (``check_setup`` lists their 88 clock pins) and nothing else.
 
+Release 1.3 used 18 spares of the ``east`` island for the second-peak fix:
+
+================== ================================================================================
+type               spares used
+================== ================================================================================
+NAND2              ``spare_east_nand2_0`` to ``_5``, each ORing a pair of height bits
+NOR2               ``spare_east_nor2_0``, ``_3`` and ``_5``
+AND2               ``spare_east_and2_2``
+AOI22              ``spare_east_aoi22_0`` to ``_3``, as NAND2 with shorted input pairs
+OAI22              ``spare_east_oai22_0`` to ``_3``, as NAND2 with shorted input pairs
+================== ================================================================================
+
+The spare map ``eco3/spare_map.tsv`` gives each one's gate, nets and distance. 521 spares and all 66 tie
+cells are left, listed in ``inanga_hdn_spares.tsv``. The east island has no NAND2, AOI22 or OAI22 left, so
+the nearest of those types to the peak stage and egress now lie in ``band_east`` and ``pins_4``, up to
+134 um away. ``spare_east_tie_3`` lost all its inputs and drives nothing, and it stays as a spare tie cell.
+
 A fix with spares changes only wiring. It disconnects the chosen spares' inputs from their tie nets,
 connects them and their outputs to the design's nets, and hangs a spare flip-flop's clock pin on the
 nearest leaf net of its clock domain. Wires and vias from M1 to M7 may change, and so may the tie nets;
-cells, their placement and fill, and the M8 and M9 grid may not. Its sign-off keeps, against the 1.2 DEF,
-``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers`` in [frozen], with the
-changed layers named in ``layers``. The clock-tree sinks that the fix adds go under ``except``, and the
-tree's skew at those leaves must be checked again.
+cells, their placement and fill, and the M8 and M9 grid may not. Its sign-off keeps, against the previous
+release's DEF, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and
+``base_layers`` in [frozen], and names the layers that must stay unchanged in ``layers``. The clock-tree
+sinks that the fix adds go under ``except``, and the tree's skew at those leaves must be checked again.
+
+ECO 3 showed what the flow needs in practice:
+
+* A spare and its tie net are don't-touch, and the database refuses to rewire them until that is lifted.
+  The stage lifts it on the used spares and puts it back on the tie nets.
+* A net that loses a pin must be routed again, or its old wire ends on the pin's new net. So every net
+  whose pins change loses its wires first, and on a routed block that changes M5 to M7 even where the new
+  wires would not reach them. Only the power layers could be kept.
+* With the other nets' wires in place, the router rerouted only the 48 changed nets and moved none of the
+  others, in under a minute. Capacity taken off M6 and M7 did not keep the new nets off them, and it made
+  the router move two more nets.
+* AOI22 and OAI22 spares with shorted input pairs serve as NAND2 where an island runs short.
+* The spare check takes the spare map and holds every unused spare to the rules of 1.2. It reports the
+  distance rule for the types that the fix used up as unmet rather than failing.
 
 What is not delivered or not checked
 ------------------------------------
@@ -224,8 +273,8 @@ What is not delivered or not checked
   the cells' pins and takes the SRAMs as black boxes with their LEF pins.
 * Antennas. The kit has no antenna rules, so no antenna check was made.
 * Dynamic drop and electromigration. Only the static drop at the sustained run's power was checked.
-* Spares in use. No fix has been made with the spares, so no metal-only change has been tried on this
-  database, and a spare's timing is known only once it is wired.
+* Spare coverage after 1.3. The distance rule no longer holds for NAND2, AOI22 and OAI22 near the east
+  units (see Spare cells).
 * Open items. signoff/pending is empty. The one mutant that survives the sign-off draw of releases 1.1 and
   1.2, which its bars allow, is proved to change no output (``make eco-mutant-proof``, runs/eco1.rst), with
   ``scan_en`` held at 0 and each clock gate read as the enable of its flip-flops.

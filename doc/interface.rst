@@ -195,7 +195,8 @@ The block finds the two highest local maxima of the filtered histogram. Bin i is
 out_i > out_(i−1) and out_i ≥ out_(i+1), with out_(−1) = out_96 = 0. On a plateau, this picks the plateau's
 first bin when the histogram rises into it. Maxima are ranked by height; of two equal heights, the lower
 bin ranks higher. If there are fewer than two maxima, the missing ones are bin 0 with height 0 (only an
-all-zero histogram has none).
+all-zero histogram has none) for the depth and the minimum peak height below. The second-peak field of the
+closing word is then 127 (see Second peak).
 
 For the strongest peak b, with h− = out_(b−1), h = out_b and h+ = out_(b+1) (0 outside the histogram) and
 S3 = h− + h + h+:
@@ -218,11 +219,25 @@ From release 1.1, a window whose strongest peak is lower than the minimum peak h
 sent as no return: its closing word has depth 0 and position 2047. The height compared is out_b of the
 strongest peak, or 0 for an all-zero histogram, and a height equal to the minimum is a return. The bin words,
 the second peak and both flags are sent as for any other window. No peak lies above position 16·95 = 1520,
-so 2047 can't be a return, whereas a depth of 0 can. A minimum of 0 marks no window, and the block then
-behaves exactly as release 1.0. A minimum of 1 marks only all-zero histograms.
+so 2047 can't be a return, whereas a depth of 0 can. A minimum of 0 marks no window, so depth and position
+are then those of release 1.0 (the second-peak field has changed since, as described below). A minimum of 1
+marks only all-zero histograms.
 
 Example. With a minimum of 301, the window of the example above (out_41 = 300) is sent with depth 0 and
 position 2047. With a minimum of 300 it is sent with depth 7178 and position 659.
+
+Second peak
+-----------
+
+The closing word's second-peak field is the bin of the second-ranked local maximum. From release 1.3, a
+window whose filtered histogram has fewer than two local maxima sends 127 in this field. No bin lies above
+95, so 127 never names a peak, and a second peak in bin 0 is still sent as 0. Up to release 1.2 both cases
+gave 0. The minimum peak height does not affect this field, and a cut window takes its maxima from the words
+sent, as for the depth.
+
+Examples. Bins 40, 41, 42 at 100, 300, 200 and every other bin 0 have one maximum (bin 41), so the field is
+127. An all-zero histogram has no maximum and also gives 127. Bins 0 and 1 at 50 and 20, bins 40, 41, 42 at
+100, 300, 200 and every other bin 0 have maxima in bins 41 and 0, so the field is 0.
 
 Output packet
 -------------
@@ -238,7 +253,7 @@ bits   field            meaning
 ====== ================ =================================================================
 15:0   depth            depth of the strongest peak, mm; 0 for no return
 26:16  position         p, the strongest peak's position in 1/16 bin; 2047 for no return
-33:27  second peak      bin of the second peak
+33:27  second peak      bin of the second peak; 127 if there are fewer than two maxima
 34     framing error    the window's data was cut by a framing error (see Errors)
 35     missing prior    the temporal tap was missing for some or all of the window
 ====== ================ =================================================================

@@ -17,7 +17,7 @@ pins, outline, placement, clock tree, logic and netlist of 1.1 unchanged but for
 ======================================== ============================================
 figure                                   value
 ======================================== ============================================
-sign-off                                 SIGNOFF PASS, S12_ECO2_COUNTS
+sign-off                                 SIGNOFF PASS, 30 checks passed, 4 not applicable
 setup at SS, func / shift                +47.1 ps / +528.7 ps
 hold at FF, both modes                   +8.5 ps
 static drop, VDD / VSS                   1.57% / 1.77%

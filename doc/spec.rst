@@ -548,3 +548,88 @@ The [frozen] check keeps ports, pins, pin order, outline, placement, the clock t
 netlist of 1.1, with the prefix ``spare_`` as its only exception. It counts the 88 spare flip-flops and 11
 clock gates as new clock-tree sinks even though their clock pins are tied, and the 605 spare and tie cells as
 netlist changes, all under that exception.
+
+Second peak (ECO 3)
+-------------------
+
+Release 1.3 sends 127 in the closing word's second-peak field when the window has fewer than two local
+maxima (interface document, Second peak). It is the first fix made with the spares of release 1.2, on the
+routed 1.2 database and in metal only, as a change after the base layers are made would be done. No cell is
+added, removed, moved or resized, and fill stays.
+
+A local maximum is higher than its left neighbour, so its height is at least 1, and the held second peak
+(``second_q``) has height 0 exactly when the window has fewer than two maxima. The RTL change is therefore a
+zero detect on that height and a forced 127 where the divide gate loads the final second-peak bin
+(``second_bin_final_q``, cycle 47), which reads the held second peak in the same cycle as before. No flip-flop
+is needed, and forcing at a later register would need one to carry the flag. The change is a patch on ECO 1's
+patched copy (eco3/rtl.patch).
+
+The scan flip-flops have only QN, so the gates read the held bits inverted. The fix is 18 gates in five
+levels at most:
+
+============== ======= ===================================================================
+gates          type    function
+============== ======= ===================================================================
+6              NAND2   a pair of height bits set, from their QN
+3              NOR2    a nibble of the height zero
+1              AND2    the low byte zero
+1              AOI22   second peak present (a NAND2, with its input pairs shorted)
+4 and 3        OAI22,  each bin bit or 1 where no second peak is present: a NAND2 of the bit's
+               AOI22   QN and "present", with shorted pairs
+============== ======= ===================================================================
+
+The east island is the nearest to the peak stage's registers (31 to 59 um, inside the 84 um of the distance
+rule), and it holds every type that the fix needs once AOI22 and OAI22 stand in for the 14 two-input NANDs
+against its 6 NAND2. eco3/cone.tsv lists the gates and their connections, and eco3/choose_spares.py gives
+each gate the nearest free spare of its type to the registers it joins. Its output, the spare map
+eco3/spare_map.tsv, is what the ECO 3 stage (eco3/layout.tcl) reads. The stage takes the used spares' inputs
+off their tie nets, wires them, moves the seven D pins to the new nets, and routes again only the nets whose
+pins changed. Hold may be repaired only with spare buffers or inverter pairs. The new paths are longer than
+the inverter that they replace, so none was needed (worst +43.2 ps at FF, run e8).
+
+After the fix the east island has no NAND2, AOI22 or OAI22 left. The spare check reports these three types
+as no longer meeting the distance rule: the worst logic cell lies 134 um from the nearest spare of each
+(``u_egress``, to ``band_east``), and 1,361 to 1,502 cells lie beyond 84 um. A later fix in the east units
+that needs them must use XOR2, XNOR2 or OR2 spares there, or accept that distance.
+
+Goals of ECO 3
+~~~~~~~~~~~~~~
+
+* cells added, removed, moved and resized: 0. The stage creates no instance and touches no placement.
+* nets routed again: at most 115. The fix's nets are the 18 new ones, the 19 nets of the height and bin
+  flip-flops' QN that gain a spare input, and the 7 nets that lose a D pin. The 4 tie nets of the east island
+  lose spare inputs. As for ECO 2, the router may also move a 1.2 net where it needs that track to reach a
+  changed pin, so the bound counts the 1.2 nets with a wire on M1 to M3 within 0.1 um of a used spare or a
+  rewired register: 67 in this layout, counted by the spare check.
+
+The [frozen] check keeps the base layers (the same cells in the same places, fill too), the ports, pins,
+pin order, outline, placement and clock tree of 1.2, with no exception, since no flip-flop is used. The old D
+nets lose wires on M5 to M7 when they are routed again, so every signal layer changes. V7, M8, V8 and M9 carry
+only the power grid, and [frozen] keeps them too.
+
+Distance rule measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+The seven bin nets of the fix are the first routed spare nets, and the rule of ECO 2 can be compared with
+them (stage run e8, SS, extracted):
+
+=================== ========= ========= ========== =========== ============
+net                 distance  routed    wire delay rule's      gate delay
+                    (um)      (um)      (ps)       estimate    (ps)
+=================== ========= ========= ========== =========== ============
+eco3_second_bin_0   55.6      56.2      5.2        8.6         60.7
+eco3_second_bin_1   48.2      48.8      3.6        6.5         57.3
+eco3_second_bin_2   52.8      53.8      6.3        7.8         68.9
+eco3_second_bin_3   56.9      57.6      4.1        9.0         57.0
+eco3_second_bin_4   54.8      55.9      6.4        8.4         85.2
+eco3_second_bin_5   58.1      58.6      4.9        9.4         76.1
+eco3_second_bin_6   58.7      59.5      7.0        9.6         78.9
+=================== ========= ========= ========== =========== ============
+
+Distance is Manhattan from the spare's centre to the register's, and the estimate is the rule's 2.8 fs x
+L\ :sup:`2` on that distance. The routes are 1 to 2% longer than the distance, and their wire delay is 46
+to 81% of the estimate, mostly because the router took M4 to M7, whose resistance per um is below the flow's
+average. The driving x1 gate's delay, 57 to 85 ps into 49 to 60 um, matches the rule's note of about 0.9 ps
+per um on top of the cell's own delay. So the rule was not too kind on these nets, and it stands. It rests on
+seven nets of one fix in one corner of the block, all routed on open upper layers. A net that must stay on M2
+and M3 will come closer to the estimate.
