@@ -143,7 +143,7 @@ Read back
 - The netlist, the SPEF and each SDC in a fresh timer with the kit's libraries. The SDC sources nothing,
   every object it names exists, every net with a load has parasitics, and paths are found at SS and FF.[expr {$spares ? "
 - The spare list, written by the spare check (``make $spares_target``) from the final DEF, after it checked
-  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist[expr {$spares_target eq "check-spares" ? "" : ", and the used spares' gates and loads against the spare map"}]." : ""}]
+  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist[expr {$spares_target eq "check-spares" ? "" : ",\n  and the used spares' gates and loads against the spare map"}]." : ""}]
 
 ``make $proof_target`` proved the netlist equal to $reference_design with ``scan_en`` held at 0 and the scan
 outputs left out.
