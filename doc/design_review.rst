@@ -300,12 +300,12 @@ of the stage (runs/eco3.rst).
      - serious
      - None needed: a maximum is higher than its left neighbour, and the left neighbour of bin 0 is 0, so its
        height is at least 1. The RTL comment and the interface document say so.
-     - second run, an all-zero histogram and a histogram with one maximum in bin 0
+     - minimum run (second-peak part), all-zero histograms and single maxima in bins 0, 50 and 95
    * - T2
      - Equal heights: a second maximum that ties the first must still count as present.
      - minor
      - None needed: the rank keeps the lower bin, and the held second then has the tied height, not 0.
-     - second run, the tied case
+     - minimum run (second-peak part), a second peak tying the first and a third tying the second
    * - T3
      - The scan flops have only QN, so the gates see the held bits inverted; a fix written for true bits
        would force 0 instead of 127.
@@ -317,7 +317,7 @@ of the stage (runs/eco3.rst).
      - minor
      - The force is at the D pins of the first final register (``second_bin_final_q``), which loads from the
        held second peak in the same cycle as before, so no flop is used.
-     - second run; equivalence
+     - minimum run; the ECO's equivalence proof
    * - T5
      - The east island holds 6 NAND2, and the cone needs 14 two-input NANDs.
      - minor
@@ -368,8 +368,9 @@ of the stage (runs/eco3.rst).
    * - T13
      - A model error in the new rule would hide the same error in the RTL.
      - minor
-     - The second run checks the field's value in each named case as well as comparing with the model.
-     - second run; fault eco3_second_missing_kept
+     - The minimum run states the field's value for each of its 94 second-peak windows and checks it, as well
+       as comparing with the model. It fails unless both 127 and a present second peak in bin 0 occur.
+     - minimum run; fault eco3_second_missing_kept
    * - T14
      - The interface said that a minimum peak height of 0 gives exactly the output of release 1.0, which is
        no longer true for the second-peak field.

@@ -53,8 +53,7 @@
       "+test=chaos +seed=2",
       "+test=reset_phase",
       "+test=banks",
-      "+test=minimum",
-      "+test=second"
+      "+test=minimum"
     ]
   },
   "spec": "doc/spec.rst",

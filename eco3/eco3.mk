@@ -131,3 +131,26 @@ eco3-signoff: eco3-finish eco3-synth
 eco3-fourstate: private SOURCES = $(ECO3_SOURCES)
 eco3-fourstate: eco3-src
 	$(FOURSTATE_CMD)
+
+# The sign-off draw's one survivor on the ECO 3 patched RTL (mutant 102, last_delay_q without its reset), proved
+# as for 1.1 on the whole block; and the same proof must find the difference of a mutant that changes the output
+.PHONY: eco3-mutant-proof eco3-test-mutant-proof
+ECO3_MUTANT_DIR := $(ECO3_DIR)/mutant_proof_flat
+eco3-mutant-proof: private SOURCES = $(ECO3_SOURCES)
+eco3-mutant-proof: eco3-src
+	@mkdir -p $(ECO3_MUTANT_DIR)
+	@export SOURCE_ROOT=$(ECO3_SRC); \
+		$(call MUTANT_FLAT_CMD,$(MUTANT_FLAT_PATCH),$(ECO3_MUTANT_DIR)/$(basename $(notdir $(MUTANT_FLAT_PATCH)))); \
+		exit $$status
+
+eco3-test-mutant-proof: private SOURCES = $(ECO3_SOURCES)
+eco3-test-mutant-proof: eco3-src
+	@mkdir -p $(ECO3_MUTANT_DIR)
+	@export SOURCE_ROOT=$(ECO3_SRC); \
+		$(call MUTANT_FLAT_CMD,$(MUTANT_FLAT_BAD_PATCH),$(ECO3_MUTANT_DIR)/bad); \
+		if [ $$status -eq 1 ] && grep -q 'on the whole block: exit 1' $(ECO3_MUTANT_DIR)/bad.log; then \
+			echo "the flat mutant proof failed the mutant that changes the output, as it must"; \
+		else \
+			echo "the flat mutant proof did not fail the mutant that changes the output (exit $$status)"; \
+			tail -5 $(ECO3_MUTANT_DIR)/bad.log; exit 1; \
+		fi
