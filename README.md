@@ -70,17 +70,20 @@ under build/eco1, and eco/layout.tcl adds the new registers and their logic to t
 every 1.0 cell in place. Its design review, verification and runs are in doc/design_review.rst and
 runs/eco1.rst.
 
-Releases 1.0 and 1.1 are still built from the same checkout. `make finish` builds the 1.0 routed block in
-build/flow and `make views` its views; `make eco` makes ECO 1 on it in build/eco1 and `make eco-views` the
-1.1 views; `make eco2` makes ECO 2 on that in build/eco2. `signoff run signoff/inanga_hdn.toml`,
-`signoff/inanga_hdn_eco1.toml` and `signoff/inanga_hdn_eco2.toml` sign off the three, and `make signoff`
-runs them all. Tags v1.0 and v1.1 mark their records.
+Releases 1.0, 1.1 and 1.2 are still built from the same checkout. `make finish` builds the 1.0 routed block
+in build/flow and `make views` its views; `make eco` makes ECO 1 on it in build/eco1 and `make eco-views` the
+1.1 views; `make eco2` makes ECO 2 on that in build/eco2 and `make eco2-views` the 1.2 views; `make eco3`
+makes ECO 3 on that in build/eco3 and `make eco3-views` the 1.3 views. `signoff run` with
+signoff/inanga_hdn.toml, `signoff/inanga_hdn_eco1.toml`, `signoff/inanga_hdn_eco2.toml` and
+`signoff/inanga_hdn_eco3.toml` signs off the four, and `make signoff` runs them all. Tags v1.0, v1.1 and
+v1.2 mark the earlier records.
 
-The mutant draw leaves one survivor on the patched RTL, which the bars allow: `last_delay_q` without its
-reset, the survivor of 1.0 too. It is proved to change no output from reset on the whole block
-(`make eco-mutant-proof`, runs/eco1.rst), as both of 1.0's survivors were (`make mutant-proof`).
+The mutant draw leaves one survivor on the patched RTL of 1.1 and of 1.3, which the bars allow:
+`last_delay_q` without its reset, the survivor of 1.0 too. It is proved to change no output from reset on
+the whole block (`make eco-mutant-proof` and `make eco3-mutant-proof`, runs/eco1.rst), as both of 1.0's
+survivors were (`make mutant-proof`).
 
-Run records are in [runs/](runs/): the table of runs in runs/runs.csv, the sign-off figures of both levels
+Run records are in [runs/](runs/): the table of runs in runs/runs.csv, the sign-off figures of every level
 in runs/signoff.csv, and a record of each run that decided something. doc/ holds the specification, the
 interface, the design review, the integration notes and the release notes.
 
@@ -91,22 +94,26 @@ CI runs the test command through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the 1.0 design and on the
-patched design of ECO 1, the flow through placement with its constraint, macro and supply checks, the
-equivalence of the placed netlist with the RTL, the floorplan check (each shown failing on bad inputs) and
-early sign-off of the placed DEF, in about 7 minutes. The patched design of 1.1 is also that of 1.2. `make
-signoff` builds the 1.0 routed block from synthesis, ECO 1 on it and ECO 2 on that. It then runs the three
-sign-offs one after another in the background (`make eco-signoff`, `make eco2-signoff` for the later two), and
-beside them the project's own checks of each level: flow, floorplan on the placed and the routed block, clock
-skew and insertion, scan shift, SLVT share and SRAM slack, four-state and the views (`eco-checks`,
-`eco-fourstate`, `eco-views` for 1.1; `eco2-checks` with the spare check, and `eco2-views` for 1.2). `make
-signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv. `make ir-estimate` estimates the static drop on
-the placed design, and `make fourstate` runs the four-state simulation after reset. `make test-check-spares`
-and `make test-eco2-check-flow` show the spare check and the flow check failing on bad inputs.
+patched designs of ECO 1 and ECO 3, the flow through placement with its constraint, macro and supply checks,
+the equivalence of the placed netlist with the RTL, the floorplan check (each shown failing on bad inputs)
+and early sign-off of the placed DEF, in about 9 minutes. The patched design of 1.1 is also that of 1.2.
+`make signoff` builds the 1.0 routed block from synthesis, ECO 1 on it, ECO 2 on that and ECO 3 on that.
+It then runs the project's own checks of each level: flow, floorplan on the placed and the routed block,
+clock skew and insertion, scan shift, SLVT share and SRAM slack, four-state and the views (`eco-checks`,
+`eco-fourstate`, `eco-views` for 1.1; `eco2-checks` with the spare check, and `eco2-views` for 1.2;
+`eco3-checks` with the spare map and the spare check on 1.3, `eco3-fourstate` and `eco3-views` for 1.3).
+Then it runs the four sign-offs one after another (`make eco-signoff`, `make eco2-signoff` and `make
+eco3-signoff` for the later three). The checks come first, since the sign-offs' fault checks patch the
+sources in place. `make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv. `make ir-estimate`
+estimates the static drop on the placed design, and `make fourstate` runs the four-state simulation after
+reset. `make test-check-spares`, `make test-check-spares-eco3` and `make test-eco2-check-flow` show the spare
+checks and the flow check failing on bad inputs.
 
 The project needs the installed `signoff` command, which is its sign-off. The block is signed off only by
-`SIGNOFF PASS` from `signoff run signoff/inanga_hdn_eco2.toml` (release 1.2) and from the configurations of
-the databases that it starts from, `signoff/inanga_hdn_eco1.toml` (1.1) and `signoff/inanga_hdn.toml` (1.0). The project also needs Verilator, OpenROAD,
-OpenSTA, KLayout, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
+`SIGNOFF PASS` from `signoff run signoff/inanga_hdn_eco3.toml` (release 1.3) and from the configurations of
+the databases that it starts from, `signoff/inanga_hdn_eco2.toml` (1.2), `signoff/inanga_hdn_eco1.toml`
+(1.1) and `signoff/inanga_hdn.toml` (1.0). The project also needs Verilator, OpenROAD, OpenSTA, KLayout,
+Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
 synthesis, place-and-route, simulation and equivalence tools and their command lines are described in
 [tools/README.rst](tools/README.rst).
 
@@ -122,7 +129,8 @@ synthesis, place-and-route, simulation and equivalence tools and their command l
 | scripts/ | the project's own checks and their bad-input makers |
 | eco/ | ECO 1: the RTL and bench patches, the patched design's description, the netlist patch and the ECO stage |
 | eco2/ | ECO 2: the spare plan, the spare stage and the make rules of its checks |
-| signoff/ | the sign-off configurations of 1.0, ECO 1 and ECO 2, locked limits and open items |
+| eco3/ | ECO 3: the RTL and bench patches, the fix's gates, the spare map and its generator, the metal-only stage, its picture and make rules |
+| signoff/ | the sign-off configurations of 1.0 and of ECO 1 to 3, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the implementation tools |
