@@ -275,6 +275,7 @@ What is not delivered or not checked
 * Dynamic drop and electromigration. Only the static drop at the sustained run's power was checked.
 * Spare coverage after 1.3. The distance rule no longer holds for NAND2, AOI22 and OAI22 near the east
   units (see Spare cells).
-* Open items. signoff/pending is empty. The one mutant that survives the sign-off draw of releases 1.1 and
-  1.2, which its bars allow, is proved to change no output (``make eco-mutant-proof``, runs/eco1.rst), with
-  ``scan_en`` held at 0 and each clock gate read as the enable of its flip-flops.
+* Open items. signoff/pending is empty. The one mutant that survives the sign-off draw of releases 1.1 to
+  1.3, which its bars allow, is proved to change no output (``make eco-mutant-proof``, runs/eco1.rst, and
+  ``make eco3-mutant-proof`` on the ECO 3 patched RTL), with ``scan_en`` held at 0 and each clock gate read
+  as the enable of its flip-flops.

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Built and signed off from commit 9693faf (run s14: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout, which rebuilds 1.0, makes ECO 1 on it, ECO 2 on that and ECO 3 on that, runs the project's checks
+and views of all four levels, and signs off all four). The commit that carries these notes adds only run
+records and documents to it.
+
+Inanga-HDN 1.3 sends 127 in the closing word's second-peak field when a window has fewer than two local
+maxima, so that the depth post-processor can tell a second peak in bin 0 from a missing one. Nothing else in
+the output changes. The fix is ECO 3, made in metal only on the released 1.2 database: 18 spare cells of the
+``east`` island are wired in as a 12-bit zero detect and a forced 1 on each of the 7 bits at the final
+second-peak register, with no cell added, removed, moved or resized and fill untouched. 48 nets were routed
+again, and V7, M8, V8 and M9 are unchanged.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, 30 checks passed, 4 not applicable
+setup at SS, func / shift                +47.1 ps / +527.9 ps
+hold at FF, both modes                   +8.5 ps
+new paths, setup at SS / hold at FF      +466.5 ps / +43.2 ps
+static drop, VDD / VSS                   1.57% / 1.77%
+SRAM read data to lane operand           +519.3 ps (estimate)
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              25,145 (reference) / 31,944, and 605 spare and tie cells (18 in use)
+utilization, routed                      46.93%
+SLVT share                               15.53%
+power on the sustained run               65.2 mW, 54.2 mW of it the SRAMs
+scan chains                              one of 693 flops and seven of 692, as in 1.2
+======================================== ============================================
+
+Changes for integration (doc/integration.rst): the second-peak field's new value, and new netlist, SPEF,
+DEF, timing views and GDS, with the list of the spares left. Ports, pins, abstract, supply pins, clock tree
+and scan chains are those of 1.2, so its scan patterns still apply.
+
+Open items of 1.3:
+
+* The east island has no NAND2, AOI22 or OAI22 spares left, so the distance rule no longer holds for those
+  types near the east units.
+* No spare flip-flop has been used yet, so joining a clock leaf and a scan chain in metal is untried, and
+  the stage's hold repair with spare buffers has not run, since no hold miss needed it.
+* As for 1.2: the one surviving mutant is proved outside the release run, the chaos run with seed 3 runs
+  only on 1.0, the SRAM has only a typical timing view, the GDS holds empty SRAM cells, LVS takes the SRAMs
+  as black boxes, and the kit has no antenna rules.
+
 Version 1.2
 -----------
 

@@ -39,3 +39,10 @@ e7,2026-12-20,ECO 2 stage: tie nets renamed; sign-off t4 (30 passed; no record r
 s12,2026-12-20,trial of release 1.2: make signoff --record from a clean checkout of 9218300; stopped in the 1.1 sign-off (1.2 manifest lacked the spare list),checks,,,,,,5060.0,32549,46.93,519.3,eco2.rst
 s13,2026-12-20,release 1.2: make signoff --record from a clean checkout of c1160e1 (66 min),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,release_1_2.rst
 ci6,2026-12-20,commit f3f26aa (release 1.2 record) from a clean clone (CI; 5 min 39 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_2.rst
+e8,2026-12-20,ECO 3 stage trial: 18 spares wired from the map; 48 nets routed again and no other net,eco_route,40.5,0.0,8.8,,0,5060.0,32549,46.93,519.0,eco3.rst
+e9,2026-12-20,ECO 3 stage with M6 and M7 capacity at 0 (scratch; the fix still used them and moved two more nets),eco_route,40.5,0.0,8.8,,0,5060.0,32549,46.93,,eco3.rst
+t6,2026-12-20,sign-off of e8 without bench and faults: 23 passed; design failed (13 bench runs against at most 12),sign-off,47.1,0.0,8.5,,0,5060.0,32549,46.93,,eco3.rst
+e10,2026-12-20,ECO 3 stage as committed in 5f1fd01 (net table and path report); same layout as e8,eco_route,40.5,0.0,8.8,,0,5060.0,32549,46.93,519.0,eco3.rst
+t7,2026-12-20,whole sign-off of the ECO 3 configuration at 5d1ce6f: 30 passed; record failed (no row yet),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,eco3.rst
+ci7,2026-12-20,commit 9693faf (release 1.3 commit) from a clean clone (CI; 6 min 38 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_3.rst
+s14,2026-12-20,release 1.3: make signoff --record from a clean checkout of 9693faf (101 min),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,release_1_3.rst

@@ -44,3 +44,18 @@ inanga_hdn_eco2,setup_slack_ns,0.04707
 inanga_hdn_eco2,synth_cells,25019
 inanga_hdn_eco2,timed_endpoints,23278
 inanga_hdn_eco2,wire_length_um,444622
+inanga_hdn_eco3,bench_histogram_interval_cycles,33
+inanga_hdn_eco3,bench_latency_cycles,18
+inanga_hdn_eco3,cell_area_um2,5060
+inanga_hdn_eco3,core_area_um2,76179.9
+inanga_hdn_eco3,die_area_um2,78634
+inanga_hdn_eco3,excepted_endpoints,4
+inanga_hdn_eco3,exceptions,6
+inanga_hdn_eco3,hold_slack_ns,0.00848
+inanga_hdn_eco3,max_delays_ns,0.941176
+inanga_hdn_eco3,period_ns,0.941176
+inanga_hdn_eco3,power_mw,65.2123
+inanga_hdn_eco3,setup_slack_ns,0.04707
+inanga_hdn_eco3,synth_cells,25145
+inanga_hdn_eco3,timed_endpoints,23278
+inanga_hdn_eco3,wire_length_um,445597
