@@ -93,7 +93,8 @@ for the first time.
 Not run
 -------
 
-``make ci`` is not part of the release run; ``.ci/run`` on the release commit is run ci7 in runs/runs.csv.
+``make ci`` is not part of the release run; ``.ci/run`` passed on the release commit (run ci7, 6 min 38 s)
+and on the record commit (run ci8, 7 min 6 s) in clean clones.
 The bad-input tests of the project's checks are not part of ``make signoff``. ``make test-check-spares-eco3``
 was run on the layout of e10, which s14 rebuilt bit for bit, and ``make test-check-spares`` on the 1.2 layout
 of the same build after the check gained its map option; each failed its bad inputs, as it must. The proof of

@@ -46,3 +46,4 @@ e10,2026-12-20,ECO 3 stage as committed in 5f1fd01 (net table and path report); 
 t7,2026-12-20,whole sign-off of the ECO 3 configuration at 5d1ce6f: 30 passed; record failed (no row yet),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,eco3.rst
 ci7,2026-12-20,commit 9693faf (release 1.3 commit) from a clean clone (CI; 6 min 38 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_3.rst
 s14,2026-12-20,release 1.3: make signoff --record from a clean checkout of 9693faf (101 min),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,release_1_3.rst
+ci8,2026-12-20,commit f8caed6 (release 1.3 record) from a clean clone (CI; 7 min 6 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_3.rst
