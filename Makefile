@@ -11,6 +11,7 @@ include tools/mutant_proof_flat.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
+include 1g25/1g25.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them
