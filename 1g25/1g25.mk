@@ -32,9 +32,10 @@ grade-tree:
 	@ln -sfn $(abspath $(GRADE_SRC)/rtl) $(GRADE_TREE)/rtl && ln -sfn $(abspath $(GRADE_SRC)/tb) $(GRADE_TREE)/tb
 	@ln -sfn $(abspath $(GRADE_FLOW)) $(GRADE_TREE)/build/flow
 
-# A 1.0 make target, run in the grade's tree on the grade's sources. The spare stage and its plan join the
-# inputs that every stage hashes.
-GRADE_SETUP := flow/settings.tcl flow/setup.tcl tools/hooks/layout_options.tcl flow/spares.tcl eco2/spares.tsv
+# A 1.0 make target, run in the grade's tree on the grade's sources. The spare stage, its plan and the pin
+# table join the inputs that every stage hashes.
+GRADE_SETUP := flow/settings.tcl flow/setup.tcl tools/hooks/layout_options.tcl flow/spares.tcl eco2/spares.tsv \
+	1g25/pins.tsv
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) THREADS=$(THREADS) SOURCES='$(abspath $(GRADE_SOURCES))' \
 	SETUP='$(GRADE_SETUP)'
 
@@ -64,7 +65,14 @@ GRADE_CHECKS := $(GRADE_DIR)/checks
 GRADE_VIEWS := $(GRADE_DIR)/views
 GRADE_VIEWS_CHECK := $(GRADE_DIR)/views_check
 
-.PHONY: grade-classes grade-check-spares grade-checks grade-equivalence grade-views grade-signoff
+.PHONY: grade-classes grade-check-spares grade-checks grade-equivalence grade-views grade-signoff grade-pins
+
+# The committed pin table must be what its generator gives from the 1.3 final DEF
+grade-pins: eco3-layout
+	@mkdir -p $(GRADE_CHECKS)
+	python3 1g25/pins.py $(ECO3_FLOW)/final/inanga_hdn.def $(GRADE_CHECKS)/pins.tsv
+	@if cmp -s $(GRADE_CHECKS)/pins.tsv 1g25/pins.tsv; then echo "the pin table is its generator's output"; \
+	else diff 1g25/pins.tsv $(GRADE_CHECKS)/pins.tsv | head; echo "the pin table differs from its generator's output"; exit 1; fi
 
 # Worst path of each class on the routed block, extracted, with the figures of the run records
 grade-classes: grade-finish
@@ -93,6 +101,7 @@ grade-checks: grade-finish
 		$(GRADE_MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory grade-check-spares || status=1; \
+	$(MAKE) --no-print-directory grade-pins || status=1; \
 	$(MAKE) --no-print-directory -o grade-finish grade-classes || status=1; \
 	exit $$status
 
