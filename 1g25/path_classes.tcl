@@ -42,8 +42,10 @@ set classes [list \
     [list configuration "configuration" $starts [endpoints {u_config.*/D u_config.*/ENA}]] \
     [list line_buffer "line buffer control and SRAM inputs" $starts [concat [endpoints {u_line_buffer.*/D u_line_buffer.*/ENA}] [endpoints {u_line_buffer.u_sram_*.u_ram/*}]]] \
     [list stream_control "ingress, delay lines, egress, reset" $starts [endpoints {u_ingress.*/D u_ingress.*/ENA u_raw_delay.*/D u_raw_delay.*/ENA u_prior_delay.*/D u_prior_delay.*/ENA u_egress.*/D u_egress.*/ENA u_reset_sync.*/D}]] \
-    [list input_ports "input ports to registers" [get_ports {raw_* prior_* scan_in* scan_en rst_n}] {}] \
-    [list output_ports "registers to output ports" $starts [get_ports {filt_* scan_out*}]] \
+    [list stream_inputs "raw and prior stream ports to registers" [get_ports {raw_* prior_*}] {}] \
+    [list stream_outputs "registers to the filtered stream ports" $starts [get_ports {filt_*}]] \
+    [list scan_inputs "scan and reset ports to registers" [get_ports {scan_in* scan_en rst_n}] {}] \
+    [list scan_outputs "registers to the scan outputs" $starts [get_ports {scan_out*}]] \
 ]
 
 # Table
