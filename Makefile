@@ -99,25 +99,27 @@ test-check-clock: cts
 		grep '^FAIL' $(FLOW_DIR)/bad_clock.log; echo "check_clock failed the bad input, as it must"; \
 	fi
 
-# Everything from synthesis to the hand-off views of releases 1.0 to 1.3, the project's own checks of each level,
-# then the four sign-offs, one whole sign-off at a time. The checks run first because the sign-offs' fault checks
-# patch the sources and the patched copies in place, which the four-state runs and the proofs read. All of them
-# run; the target fails if any of them failed.
+# Everything from synthesis to the hand-off views of releases 1.0 to 1.3 and of the 1.25 GHz grade (release
+# 2.0), the project's own checks of each, then the five sign-offs, one whole sign-off at a time. The checks run
+# first because the sign-offs' fault checks patch the sources and the patched copies in place, which the
+# four-state runs and the proofs read. All of them run; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: finish eco-finish eco2-finish eco3-finish eco3-synth
+signoff: finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish
 	@status=0; \
 	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views \
-		eco-checks eco-fourstate eco-views eco2-checks eco2-views eco3-checks eco3-fourstate eco3-views; do \
+		eco-checks eco-fourstate eco-views eco2-checks eco2-views eco3-checks eco3-fourstate eco3-views \
+		grade-checks grade-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	echo "Sign-offs of 1.0, 1.1, 1.2 and 1.3:"; \
+	echo "Sign-offs of 1.0, 1.1, 1.2, 1.3 and 2.0:"; \
 	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory -o eco-finish eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -o eco2-finish eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory -o eco3-finish -o eco3-synth eco3-signoff || status=1; \
+	$(MAKE) --no-print-directory -o grade-finish grade-signoff || status=1; \
 	exit $$status
 
 # Static drop of the grid on the placed design, fed at the sign-off bumps

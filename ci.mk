@@ -1,10 +1,11 @@
-# Continuous integration: the bench with its coverage and mutants, for the 1.0 design and for the patched designs
-# of ECO 1 and ECO 3, the flow through placement with its checks, equivalence of the placed netlist with the
-# RTL, and early sign-off of the placed DEF. Coverage runs since the RTL freeze.
+# Continuous integration: the bench with its coverage and mutants, for the 1.0 design, for the patched designs
+# of ECO 1 and ECO 3 and for the 1.25 GHz grade; for 1.0 and for the grade, the flow through placement with its
+# checks, equivalence of the placed netlist with the RTL, and early sign-off of the placed DEF. Coverage runs
+# since the RTL freeze.
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-bench ci-eco-bench ci-eco3-bench
+.PHONY: ci ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-grade
 
 ci-bench:
 	signoff run signoff/inanga_hdn.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -17,8 +18,21 @@ ci-eco-bench: eco-src
 ci-eco3-bench: eco3-src
 	signoff run signoff/inanga_hdn_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco3_bench
 
-ci: ci-bench ci-eco-bench ci-eco3-bench
+# The 1.25 GHz grade's RTL: its lock, design, bench, coverage and mutants
+ci-grade-bench: grade-src
+	signoff run signoff/inanga_hdn_1g25.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/grade_bench
+
+# The 1.25 GHz grade's flow through placement with its checks, equivalence of its placed netlist with its RTL,
+# and early sign-off of its placed DEF
+ci-grade: grade-src grade-tree
+	$(GRADE_MAKE) ci-flow
+	$(GRADE_MAKE) equivalence
+	$(GRADE_MAKE) check-floorplan
+	signoff run -j $(THREADS) signoff/inanga_hdn_1g25.toml --early $(GRADE_FLOW)/5_place.def --out $(CI_DIR)/grade_early
+
+ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench
 	$(MAKE) ci-flow test-ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) early
+	$(MAKE) ci-grade
