@@ -378,6 +378,98 @@ of the stage (runs/eco3.rst).
      - Fixed in the interface document and the integration notes.
      - none
 
+The 1.25 GHz grade
+------------------
+
+The plan of the grade (the specification's section on it, with the base measurement of run g0 and the closure
+plan) was read against the requirements, the grade's limits and its SDC files before the grade's layout was
+built further. The reading worked the port budgets, hold at FF, the drop and the shift mode through at 800 ps.
+G1 to G10 came from it. G11 came from the grade's first whole sign-off (run gs1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan gave WNS +19.5 ps at global route, while its class table showed +18.7 ps for the multipliers.
+     - editorial
+     - The class table is timed in a session of its own after global routing again, so it differs from the
+       stage's own figure by about a picosecond. The specification says so.
+     - the run record's tables name the session of each figure
+   * - G2
+     - At 800 ps the stream ports keep 302 ps (raw), 347 ps (prior) and 392 ps (filtered) inside the block,
+       against 443, 488 and 533 ps at 1.0625 GHz, and the plan's input-port row was ``scan_en``, which sign-off
+       does not time, so nothing showed the raw and prior budgets met.
+     - minor
+     - The specification gives the budgets at 800 ps, and the class table separates the stream ports from the
+       scan ports.
+     - sign-off slack on the grade (port paths in both modes); path classes of every run
+   * - G3
+     - The output row left about 145 ps of the filtered budget unexplained, and the plan gave no offset of the
+       port registers from the mean clock arrival.
+     - minor
+     - None needed in the design. The clock check reports every port register's offset (at most 9.9 ps in run
+       g1, limit 30 ps), and the specification gives them.
+     - ``make grade-checks`` (clock); sign-off clocks
+   * - G4
+     - ``scan_en`` is held by case analysis in both sign-off modes, so its paths to the scan flops and the
+       clock gates' test pins are timed only by the flow, at the 190 ps budget.
+     - minor
+     - None in the constraints: shift runs at 10 ns, and capture after shift is not an at-speed mode of this
+       block. The flow times ``scan_en`` with the functional period and repairs it, and the integration notes
+       say that the top must deliver it within 190 ps of the clock, as for 1.0.
+     - the flow's timing at global route and after routing (``scan_en`` free)
+   * - G5
+     - Figures through the SRAMs rest on a typical-only view with a 10% derate.
+     - minor
+     - They are marked as estimates in the specification and the run record, as for 1.0.
+     - none beyond sign-off slack
+   * - G6
+     - More SLVT cells make short paths faster, and hold at FF had no figure in the plan. Hold buffers on the
+       arithmetic endpoints could take setup slack that is only about 20 ps.
+     - minor
+     - The flow repairs hold after the tree and at global route with a 5 ps margin and then repairs setup
+       again after routing. The run record gives hold at FF in both modes from sign-off.
+     - sign-off slack at FF, both modes
+   * - G7
+     - The plan said that sign-off checks the SLVT share; no sign-off limit covers it.
+     - minor
+     - Corrected: only the project's target check holds the share to 32%, and ``make test-check-targets`` shows
+       it failing on a layout with too many SLVT cells.
+     - ``make grade-checks`` (targets)
+   * - G8
+     - At 84 um a spare gate costs about 95 ps (wire and x1 gate), which most arithmetic paths of the grade
+       can't give, since they close with about 20 to 30 ps.
+     - minor
+     - The distance rule is kept as the plan of release 1.2 states it. The specification states which path
+       classes can take a one-gate spare fix at 800 ps.
+     - the spare check on the grade
+   * - G9
+     - The bench's clock is 941.176 ps by default, so a power run at that period would give the activity of
+       the 1.0625 GHz grade.
+     - minor
+     - None needed: sign-off runs the workload at the SDC's period, and its command line passes
+       ``+period_ns=0.8`` to the bench, which reads it (run gs1).
+     - sign-off power on the grade
+   * - G10
+     - The plan kept a Booth-recoded multiplier in reserve without its cost, and a recoded 12-bit count needs
+       21 bits and 27 more flip-flops a lane.
+     - minor
+     - The reserve is removed from the plan, since no class needed a change of structure.
+     - none
+   * - G11
+     - The 1.0 floorplan places the pins by the netlist's connections, so the grade's own netlist moved 130 of
+       the 139 signal pins and broke the drop-in.
+     - serious
+     - The grade's floorplan places every signal pin from a table taken from the 1.3 DEF (1g25/pins.tsv), and
+       ``make grade-pins`` checks that the table is its generator's output.
+     - sign-off frozen (pins, pin order) on the grade
+
 Noted without a fault
 ---------------------
 

@@ -9,14 +9,17 @@ testbench from it. The specification explains why the block works this way.
 Ports
 -----
 
-The block has one clock, ``clk``. Every input is sampled and every output changes at the rising edge.
+The block has one clock, ``clk``. Every input is sampled and every output changes at the rising edge. The
+1.25 GHz grade has the same ports, cycles and function as release 1.3. Only its clock is faster, so every
+figure in cycles below holds for both grades.
 Cycle k ends with rising edge k, which samples the words on the ports in cycle k. Every output is driven
 straight from a register.
 
 ============== ========= ===== ====== ==========================================================
 port           direction width edge   use
 ============== ========= ===== ====== ==========================================================
-clk            in        1     south  core clock, 1.0625 GHz (941.176 ps); 100 MHz in scan shift
+clk            in        1     south  core clock, 1.0625 GHz (941.176 ps), or 1.25 GHz (800 ps) in the
+                                      1.25 GHz grade (release 2.0); 100 MHz in scan shift
 rst_n          in        1     south  reset, active low, asynchronous at the pin
 raw_tvalid     in        1     west   raw stream word valid
 raw_tdata      in        39    west   raw stream word

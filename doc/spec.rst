@@ -633,3 +633,122 @@ average. The driving x1 gate's delay, 57 to 85 ps into 49 to 60 um, matches the 
 per um on top of the cell's own delay. So the rule was not too kind on these nets, and it stands. It rests on
 seven nets of one fix in one corner of the block, all routed on open upper layers. A net that must stay on M2
 and M3 will come closer to the estimate.
+
+The 1.25 GHz grade
+------------------
+
+A second speed grade of the block runs ``core`` at 1.25 GHz (800 ps), so that one block filters 37.9 M
+histograms/s instead of 32.2 M and the same columns can be read at a higher frame rate. It is the function of
+release 1.3, cycle for cycle, built again from synthesis as base layers of its own, in the 1.3 outline and
+with the 1.3 pins, so that it drops into the same place on the die. Release 2.0 is this grade. Releases 1.0
+to 1.3 stay as they are.
+
+What stays
+~~~~~~~~~~
+
+Everything but the clock period:
+
+* the function, latency (18 cycles) and interval (33 cycles), judged by the 1.3 testbench, model and cases;
+* the ports, pins, pin order and outline (343.44 x 228.96 um), which sign-off holds to the 1.3 DEF;
+* the port budgets in picoseconds (470 ps raw, 425 ps prior, 380 ps filtered, and the scan ports' 190 ps in
+  functional mode and 2 ns in shift mode), so the wires outside the block stay as they are. With 28 ps of
+  uncertainty the block keeps 302 ps from a raw pin to its register, 347 ps for prior and 392 ps from the
+  output register to a filtered pin, against 443, 488 and 533 ps at 1.0625 GHz;
+* the corners (SS, 0.63 V, 100 C for setup; FF for hold), 5% OCV, 28 ps setup and 8 ps hold uncertainty;
+* scan shift at 100 MHz, with the eight chains through every flip-flop but the synchronizer's first stage;
+* signals on M1 to M7 and the grid on M8 and M9, with the same straps and bumps;
+* the SLVT ceiling of 32% of cells;
+* the spare plan of release 1.2: eleven islands of 55 cells with their tie cells, and the 84 um distance rule.
+
+The SRAMs are taken at 3.53 mW each beyond their view (the 3 mW of the 1.0625 GHz grade scaled with the
+clock). Their view's own power scales with the clock too, so each SRAM draws about 7.1 mW in the sustained
+run, against 6.0 mW before.
+
+The grade's sources are kept as patches. Its RTL is the ECO 3 patched copy with 1g25/rtl.patch on top, and
+its stage scripts are the 1.0 scripts with 1g25/flow.patch on top. Its SDC files stand whole in
+1g25/constraints. The integration notes say how make builds them.
+
+Base measurement
+~~~~~~~~~~~~~~~~
+
+Before planning anything we ran the 1.3 patched RTL as it stands through the 1.0 flow at 800 ps (run g0):
+synthesis timed at 800 ps, scan flops, clock gates, placement, the clock tree and global routing, with 5% OCV
+and the uncertainty in. The table gives the worst setup path of each class at the slow corner, right after
+the clock tree (placement parasitics, before the global-route stage repairs) and at the end of global
+routing (global-route parasitics). Gate and wire are the path's delays through cells and along wires.
+The table is timed by ``1g25/path_classes.tcl`` in a session of its own, which routes the stage's database
+globally again, so its worst slack differs by about a picosecond from the stage's own figure. Figures through
+the SRAMs are estimates, because the SRAM has a typical view only.
+
+============================== ========= ========== ======== ========= ========== ========
+class                          tree      tree       tree     route     route      route
+                               slack     gate/wire  below 0  slack     gate/wire  below 0
+                               (ps)      (ps)                (ps)      (ps)
+============================== ========= ========== ======== ========= ========== ========
+lane multiplier                −37.7     666 / 6    76       +18.7     640 / 9    0
+SRAM read to operand register  +346.0    71 / 50    0        +375.0    76 / 26    0
+lane weights, delay-line data  +154.1    350 / 42   0        +140.6    449 / 29   0
+weight unit and dividers       −26.7     681 / 21   90       +19.7     572 / 24   0
+group and total adders         −51.7     711 / 14   24       +20.5     577 / 15   0
+peak stage and depth           −53.9     671 / 15   23       +19.9     650 / 5    0
+configuration                  +124.9    371 / 51   0        +131.4    372 / 37   0
+line buffer control            +25.3     567 / 53   0        +45.9     577 / 35   0
+ingress, delay lines, egress   +149.4    367 / 133  0        +139.4    474 / 25   0
+raw and prior stream inputs    +99.1     106 / 14   0        +54.1     168 / 6    0
+filtered stream outputs        +214.0    26 / 16    0        +209.5    26 / 11    0
+scan and reset inputs          +5.1      216 / 179  0        +35.9     245 / 45   0
+scan outputs                   +266.9    118 / 36   0        +262.5    113 / 20   0
+============================== ========= ========== ======== ========= ========== ========
+
+After the tree 213 endpoints were below 0, all in the arithmetic: the multipliers, the adders, the peak stage's
+ranking and the weight unit's normalization. Their paths are 95 to 99% gate delay, so they are bound by logic
+depth and cell speed, not by distance. The global-route stage's repair, which the 1.0 flow already runs to a
+margin of 10 ps, met every one of them (WNS +19.5 ps, TNS 0, no overflow), with the SLVT share at 23.1%. The
+SRAM read path, which the requirements name as the block's risk, keeps 375 ps, because the lanes sit at their
+SRAMs' channel mouths. At 1.0625 GHz the same flow stopped repairing once it had its margin, which is why
+release 1.3 shows only 47 ps of slack at sign-off and nothing more.
+
+The worst scan input after the tree is ``scan_en`` into a lane clock gate's test enable (190 ps budget, 179 ps
+of wire across the block). Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift, so this
+path is timed only by the flow, which leaves the enable free so that shift paths get hold repair. The stream
+ports keep 54 ps or more.
+
+Closure plan
+~~~~~~~~~~~~
+
+The measurement leaves no class that needs a change of structure, so the grade keeps the 1.3 RTL, and
+1g25/rtl.patch stays empty unless a sign-off report names a path that the flow can't repair. Each class is
+closed as follows:
+
+lane multiplier
+  The 12 x 9 bit products are synthesized at 800 ps and repaired with SLVT cells along the partial-product
+  tree. Operand and product registers stay in the lane's channel region.
+SRAM read to the operand register
+  Only the AND-OR select lies between the read data and the register, and the lane regions keep the
+  registers at the channel mouth. Each SRAM's clock pin hangs on the tree leaf of its lane, within 30 ps of
+  the lane's operand registers, so no useful skew is needed. The figure is logged in every run.
+weight unit, dividers, adders, peak stage
+  Synthesis at 800 ps and repair with SLVT cells. The regions of 1.0 keep each unit together, so these paths
+  stay short (at most 24 ps of wire).
+ports
+  The stream registers stay at their edges with a buffer at most between pin and register, and the tree's
+  mean arrival is the reference for the budgets, as in 1.0. The project's clock check keeps every port
+  register within 30 ps of the mean. ``scan_en`` is held by case analysis in both sign-off modes, so only the
+  flow times it, against its 190 ps budget at 800 ps.
+configuration, line buffer control, ingress and egress
+  These have 45 ps or more at global route and need nothing beyond the flow.
+clock tree
+  The 1.0 tree: a BUFx12 tree on M4 to M7, estimated on M5, with the SRAMs hung on their lanes' leaves. Its
+  insertion delay (350 to 390 ps) and skew (about 40 ps) do not depend on the period.
+hold at FF
+  The flow repairs hold at FF with a 5 ps margin after the tree and at global route, with ``scan_en`` free so
+  that shift paths are repaired as well. More SLVT cells make fast paths faster, so the hold repair inserts
+  more buffers (1,906 at global route in g0). Sign-off then checks hold at FF in both modes.
+
+The SLVT share (15.5% in 1.3, 32% allowed) is the lever that the flow's repair uses. It is not a goal of its
+own. The project's target check holds it to 32%, since no sign-off limit covers it.
+
+The spares keep the plan of release 1.2, with its 84 um distance rule. At that distance a one-gate fix costs
+about 95 ps (an x1 gate and its wire), so at 800 ps a spare fix fits the control classes (configuration,
+ingress and egress, lane weights, with 130 ps or more) and not the arithmetic, which closes with 20 to 30 ps.
+A fix there would need its spare closer than about 20 um, or a new base layer.
