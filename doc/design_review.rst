@@ -384,7 +384,7 @@ The 1.25 GHz grade
 The plan of the grade (the specification's section on it, with the base measurement of run g0 and the closure
 plan) was read against the requirements, the grade's limits and its SDC files before the grade's layout was
 built further. The reading worked the port budgets, hold at FF, the drop and the shift mode through at 800 ps.
-G1 to G10 came from it. G11 came from the grade's first whole sign-off (run gs1).
+G1 to G10 came from it. G11 and G12 came from the grade's first two whole sign-offs (runs gs1 and gs2).
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +469,14 @@ G1 to G10 came from it. G11 came from the grade's first whole sign-off (run gs1)
      - The grade's floorplan places every signal pin from a table taken from the 1.3 DEF (1g25/pins.tsv), and
        ``make grade-pins`` checks that the table is its generator's output.
      - sign-off frozen (pins, pin order) on the grade
+   * - G12
+     - Static drop at 800 ps: the tree put a cluster of clock cells (a clock gate, its tree's root buffer, two
+       trunk buffers and five SRAM clock buffers) at the end of a channel row, 9 um from the row's only VSS
+       stack, and the rail alone added 11 mV. VSS dropped 3.28% against 3% (run gs2).
+     - serious
+     - Above the lanes the channel rows are cut to the span within 5 um of a via stack of each net, before
+       the taps, and the grid stage checks every such row against the real straps.
+     - sign-off ir on the grade; the grid stage's row check
 
 Noted without a fault
 ---------------------

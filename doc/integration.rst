@@ -6,6 +6,39 @@ beyond the interface document. They describe release 1.3, a fix of the second-pe
 metal only with spare cells on the routed database of release 1.2. Release 1.2 added the spare cells (ECO 2)
 to release 1.1, which is ECO 1 (the minimum peak height) made on the routed database of release 1.0.
 
+The 1.25 GHz grade (release 2.0)
+--------------------------------
+
+Release 2.0 is a second speed grade of the block: the function of release 1.3, cycle for cycle, closed at
+1.25 GHz (800 ps). It is new base layers, built from synthesis, and it drops into the place of release 1.3.
+For the chip the differences from 1.3 are these:
+
+* ``clk`` runs at 800 ps in the functional mode (``inanga_hdn_func.sdc``) and still at 10 ns in shift
+  (``inanga_hdn_shift.sdc``). Port budgets, loads, drivers, OCV and uncertainty are those of 1.3 in
+  picoseconds, so the wires to the neighbours need no change. ``scan_en`` is not timed by the shift or the
+  functional constraints (it is held constant in each), and the block's flow times it against 190 ps from
+  the clock, as in 1.3, so the chip must deliver it within that.
+* The outline, the abstract's pins (names, layers, places and order) and the supply straps are those of 1.3.
+  Everything inside is new: the netlist, placement, clock tree, routing and fill. The scan chains keep their
+  ports and their 5,537 flip-flops (693 in chain 7 and 692 in each of the others) but not their order, so
+  scan patterns must be generated again from the grade's chain table. The grade's chains do not invert.
+* Power on the sustained run rises with the clock, from 65.2 to 76.6 mW, with the SRAMs taken at 3.53 mW
+  each beyond their view. The static drop is 1.81% on VDD and 1.86% on VSS (run t8), against the 3% that
+  the block may take. Above the lanes the channel rows of the SRAM bank stop 5 um from the supply stacks,
+  which keeps busy clock cells off the far ends of the rails.
+* The grade holds the full spare set of release 1.2 (539 spares and 66 tie cells in the same eleven islands),
+  all unused. The ECO 3 fix is in its RTL, not made with spares. At 800 ps a spare gate 84 um from its
+  loads costs about 95 ps, which only the control paths can give (specification, Closure plan).
+* The views come from ``make grade-views``, in ``build/1g25/views``, with the same files as 1.3 and a
+  manifest that names the commit.
+
+The grade's sources are kept as patches on those of 1.3, so that both grades are built from one tree. Its
+RTL is the ECO 3 patched copy with ``1g25/rtl.patch`` on top, which is empty: no path needed a change of RTL.
+Its stage scripts are the 1.0 scripts with ``1g25/flow.patch`` on top, which adds the spare stage, places
+the pins from ``1g25/pins.tsv`` and cuts the channel rows above the lanes. Its SDC files stand whole in ``1g25/constraints``. make writes the patched
+copies under ``build/1g25`` and runs the 1.0 stage rules on them from a tree there, so every stage of the
+grade is rebuilt when the content of its inputs changes, as for 1.0.
+
 Changes from release 1.2
 ------------------------
 

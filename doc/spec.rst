@@ -740,6 +740,14 @@ configuration, line buffer control, ingress and egress
 clock tree
   The 1.0 tree: a BUFx12 tree on M4 to M7, estimated on M5, with the SRAMs hung on their lanes' leaves. Its
   insertion delay (350 to 390 ps) and skew (about 40 ps) do not depend on the period.
+static drop
+  The clock is 18% faster, so the sustained run draws about 77 mW, and the drop rises by about a fifth, to
+  about 1.9% (VDD) and 2.1% (VSS) on the grid. Above the lanes a channel row is fed by a via stack only where
+  an M9 strap of its net crosses it, and a busy clock cell at the far end of such a row adds the rail's own
+  drop: 11 mV at 9 um from the stack in run gs2. So the channel tops above the lanes keep every cell within
+  5 um of a stack of each net. The floorplan cuts their rows to that span before the taps (0.2 um of the first
+  channel, 5.2 um of the 10.2 um of each of the others), and the grid stage checks the rows against the real
+  straps. The lanes below and the grid itself stay as in 1.3.
 hold at FF
   The flow repairs hold at FF with a 5 ps margin after the tree and at global route, with ``scan_en`` free so
   that shift paths are repaired as well. More SLVT cells make fast paths faster, so the hold repair inserts

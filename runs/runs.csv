@@ -47,3 +47,11 @@ t7,2026-12-20,whole sign-off of the ECO 3 configuration at 5d1ce6f: 30 passed; r
 ci7,2026-12-20,commit 9693faf (release 1.3 commit) from a clean clone (CI; 6 min 38 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_3.rst
 s14,2026-12-20,release 1.3: make signoff --record from a clean checkout of 9693faf (101 min),sign-off,47.1,0.0,8.5,0,0,5060.0,32549,46.93,519.3,release_1_3.rst
 ci8,2026-12-20,commit f8caed6 (release 1.3 record) from a clean clone (CI; 7 min 6 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_1_3.rst
+g0,2026-12-20,1.25 GHz grade base measurement: the 1.3 patched RTL through the 1.0 flow at 800 ps; no spares; pins by the pin placer,9_finish,23.9,0.0,6.8,0,0,5328.2,35599,47.28,362.1,grade_1g25.rst
+g1,2026-12-20,1.25 GHz grade attempt 1: g0 with the spare stage (flow.patch at 0ff5e64 and cd7c22e),9_finish,24.9,0.0,6.7,0,0,5413.4,36237,47.39,366.4,grade_1g25.rst
+gs1,2026-12-20,whole sign-off of g1: 29 passed; frozen (130 pins moved) and record (no row yet) failed,sign-off,30.4,0.0,6.6,0,0,5413.4,36237,47.39,366.4,grade_1g25.rst
+g2,2026-12-20,1.25 GHz grade attempt 2: pins from the 1.3 DEF (a51e219),9_finish,24.7,0.0,6.0,0,0,5270.2,35131,47.20,381.4,grade_1g25.rst
+gs2,2026-12-20,whole sign-off of g2: 29 passed; ir (VSS 3.28% at a channel row end) and record failed,sign-off,35.3,0.0,6.1,0,0,5270.2,35131,47.20,381.4,grade_1g25.rst
+g3,2026-12-20,1.25 GHz grade attempt 3: channel tops kept within 5 um of a supply stack (2b3a15c),9_finish,26.6,0.0,7.1,0,0,5269.0,34513,47.20,362.7,grade_1g25.rst
+t8,2026-12-20,sign-off slack power and ir of g3: drop 1.81% VDD and 1.86% VSS; power 76.6 mW,sign-off,30.5,0.0,7.1,,,5269.0,34513,47.20,362.7,grade_1g25.rst
+ci9,2026-12-20,commit a3c26f7 from a clean clone (CI with the grade; 14 min 13 s beside a sign-off),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,grade_1g25.rst
