@@ -65,7 +65,17 @@ GRADE_CHECKS := $(GRADE_DIR)/checks
 GRADE_VIEWS := $(GRADE_DIR)/views
 GRADE_VIEWS_CHECK := $(GRADE_DIR)/views_check
 
-.PHONY: grade-classes grade-check-spares grade-checks grade-equivalence grade-views grade-signoff grade-pins
+.PHONY: grade-classes grade-check-spares grade-checks grade-equivalence grade-views grade-signoff grade-pins grade-rtl
+
+# While 1g25/rtl.patch is empty, every unit of the grade must be its 1.3 form byte for byte, so the proofs and the
+# mutant proof of 1.3 hold for it unchanged. Against ECO 1's copy (GRADE_RTL_REFERENCE=build/eco1/src/rtl) it
+# must fail.
+GRADE_RTL_REFERENCE = $(ECO3_SRC)/rtl
+grade-rtl: grade-src
+	@if [ -s 1g25/rtl.patch ]; then echo "1g25/rtl.patch changes the RTL: each changed unit needs its own proof"; exit 1; fi
+	@diff -r $(GRADE_RTL_REFERENCE) $(GRADE_SRC)/rtl > $(GRADE_DIR)/rtl.diff \
+		&& echo "the grade's RTL is the 1.3 RTL, file for file" \
+		|| { head -5 $(GRADE_DIR)/rtl.diff; echo "the grade's RTL differs from $(GRADE_RTL_REFERENCE)"; exit 1; }
 
 # The committed pin table must be what its generator gives from the 1.3 final DEF
 grade-pins: eco3-layout
@@ -102,6 +112,7 @@ grade-checks: grade-finish
 	done; \
 	$(MAKE) --no-print-directory grade-check-spares || status=1; \
 	$(MAKE) --no-print-directory grade-pins || status=1; \
+	$(MAKE) --no-print-directory grade-rtl || status=1; \
 	$(MAKE) --no-print-directory -o grade-finish grade-classes || status=1; \
 	exit $$status
 
