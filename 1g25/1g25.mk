@@ -78,11 +78,24 @@ grade-rtl: grade-src
 		|| { head -5 $(GRADE_DIR)/rtl.diff; echo "the grade's RTL differs from $(GRADE_RTL_REFERENCE)"; exit 1; }
 
 # The committed pin table must be what its generator gives from the 1.3 final DEF
+GRADE_PINS_DEF = $(ECO3_FLOW)/final/inanga_hdn.def
 grade-pins: eco3-layout
 	@mkdir -p $(GRADE_CHECKS)
-	python3 1g25/pins.py $(ECO3_FLOW)/final/inanga_hdn.def $(GRADE_CHECKS)/pins.tsv
+	python3 1g25/pins.py $(GRADE_PINS_DEF) $(GRADE_CHECKS)/pins.tsv
 	@if cmp -s $(GRADE_CHECKS)/pins.tsv 1g25/pins.tsv; then echo "the pin table is its generator's output"; \
 	else diff 1g25/pins.tsv $(GRADE_CHECKS)/pins.tsv | head; echo "the pin table differs from its generator's output"; exit 1; fi
+
+# The pin check must fail on a copy of the 1.3 DEF with one filtered-stream pin moved to the west edge
+.PHONY: test-grade-pins
+test-grade-pins: eco3-layout
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/move_pin.py $(ECO3_FLOW)/final/inanga_hdn.def 'filt_tdata[0]' west > $(GRADE_CHECKS)/moved_pin.def
+	@if $(MAKE) --no-print-directory -o eco3-layout grade-pins GRADE_PINS_DEF=$(GRADE_CHECKS)/moved_pin.def \
+		> $(GRADE_CHECKS)/bad_pins.log 2>&1; then \
+		echo "the pin check passed a DEF with a moved pin"; exit 1; \
+	else \
+		grep -h 'filt_tdata\[0\]\|differs' $(GRADE_CHECKS)/bad_pins.log; echo "the pin check failed the moved pin, as it must"; \
+	fi
 
 # Worst path of each class on the routed block, extracted, with the figures of the run records
 grade-classes: grade-finish
