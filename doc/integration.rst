@@ -26,18 +26,22 @@ For the chip the differences from 1.3 are these:
   each beyond their view. The static drop is 1.81% on VDD and 1.86% on VSS (run t8), against the 3% that
   the block may take. Above the lanes the channel rows of the SRAM bank stop 5 um from the supply stacks,
   which keeps busy clock cells off the far ends of the rails.
+* The tree is new. Sign-off puts the mean clock arrival at the registers at 330.4 ps at SS (run gs3), against
+  341.8 ps in 1.3, with the port registers at most 17.9 ps from it. A chip that balances its clock to the
+  block's mean arrival, the reference of the port budgets, must take the grade's figure.
 * The grade holds the full spare set of release 1.2 (539 spares and 66 tie cells in the same eleven islands),
   all unused. The ECO 3 fix is in its RTL, not made with spares. At 800 ps a spare gate 84 um from its
-  loads costs about 95 ps, which only the control paths can give (specification, Closure plan).
+  loads costs about 95 ps, which only paths outside the arithmetic can give (specification, Closure plan).
 * The views come from ``make grade-views``, in ``build/1g25/views``, with the same files as 1.3 and a
   manifest that names the commit.
 
 The grade's sources are kept as patches on those of 1.3, so that both grades are built from one tree. Its
 RTL is the ECO 3 patched copy with ``1g25/rtl.patch`` on top, which is empty: no path needed a change of RTL.
 Its stage scripts are the 1.0 scripts with ``1g25/flow.patch`` on top, which adds the spare stage, places
-the pins from ``1g25/pins.tsv`` and cuts the channel rows above the lanes. Its SDC files stand whole in ``1g25/constraints``. make writes the patched
-copies under ``build/1g25`` and runs the 1.0 stage rules on them from a tree there, so every stage of the
-grade is rebuilt when the content of its inputs changes, as for 1.0.
+the pins from ``1g25/pins.tsv`` and cuts the channel rows above the lanes. Its SDC files stand whole in
+``1g25/constraints``. make writes the patched copies under ``build/1g25`` and runs the 1.0 stage rules on
+them from a tree there, so every stage of the grade is rebuilt when the content of its inputs changes, as for
+1.0.
 
 Changes from release 1.2
 ------------------------

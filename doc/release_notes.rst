@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Releases are named by the commit they were built from and the commit that carries their record, since tags
+do not come with every checkout:
+
+======= ================================== ========== ========================= ==========
+release grade and change                   built from record                    run
+======= ================================== ========== ========================= ==========
+1.0     1.0625 GHz, first release          5796171    988e726                   s9
+1.1     ECO 1, minimum peak height         7e17b4d    7ac373d                   s11
+1.2     ECO 2, spare cells                 c1160e1    f3f26aa                   s13
+1.3     ECO 3, second peak in metal only   9693faf    f8caed6                   s14
+2.0     1.25 GHz grade of 1.3              377fc9d    the commit of these notes s15, s15b
+======= ================================== ========== ========================= ==========
+
+Version 2.0
+-----------
+
+Built and signed off from commit 377fc9d (run s15: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout, which rebuilds 1.0, makes ECO 1 on it, ECO 2 on that and ECO 3 on that, builds the 1.25 GHz grade
+from synthesis, runs the project's checks and views of all five, and signs off all five). The machine's disk
+filled during the last two sign-offs, so those two were run again in the same checkout and build (run s15b,
+runs/release_2_0.rst). The commits after 377fc9d add run records, documents and one bad-input test of the
+pin check (``make test-grade-pins``), and change nothing that the release builds.
+
+Inanga-HDN 2.0 is the 1.25 GHz grade of release 1.3: the same function, cycle for cycle, with the clock at
+800 ps instead of 941.176 ps, so that one block filters 37.9 M histograms a second instead of 32.2 M. It is
+new base layers in the outline of 1.3, with the same ports, pins and pin order, so it drops into the same
+place on the die. Its RTL is that of 1.3. The flow is that of 1.0 timed at 800 ps, with the spare islands of
+1.2 placed in the flow, the pins taken from the 1.3 DEF, and the channel rows above the lanes kept within
+5 um of a supply stack.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, 30 checks passed, 4 not applicable
+setup at SS, func / shift                +30.5 ps / +397.4 ps
+hold at FF, both modes                   +7.1 ps
+static drop, VDD / VSS                   1.81% / 1.86%
+SRAM read data to lane operand           +366.1 ps (estimate)
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              27,338 (reference) / 33,908, and 605 spare and tie cells (none in use)
+utilization, routed                      47.20%
+SLVT share                               20.04%
+power on the sustained run               76.6 mW (1.3: 65.2 mW), leakage 1.30 mW (1.3: 1.27 mW)
+scan chains                              one of 693 flops and seven of 692, new order, not inverted
+======================================== ============================================
+
+Changes for integration (doc/integration.rst, The 1.25 GHz grade): the functional SDC at 800 ps, the power
+and drop, the new netlist, SPEF, DEF, timing views and GDS, and a new scan chain order, so scan patterns must
+be generated again. Ports, pins, pin order, outline and supply straps are those of 1.3.
+
+Open items of 2.0:
+
+* ``scan_en`` is held constant in both sign-off modes, so its paths to the scan flops and clock gates are
+  timed only by the flow, at its 190 ps budget.
+* The 84 um spare distance rule of 1.2 is kept. At 800 ps a one-gate spare fix there costs about 95 ps,
+  which only paths outside the arithmetic can give.
+* As for 1.3: the surviving mutant is proved outside the release run, the chaos run with seed 3 runs only on
+  1.0, the SRAM has only a typical timing view, the GDS holds empty SRAM cells, LVS takes the SRAMs as black
+  boxes, the kit has no antenna rules, and the drop is static only. The open items of 1.3's spares do not
+  apply to 2.0, whose spares are all idle.
+
 Version 1.3
 -----------
 

@@ -739,7 +739,7 @@ configuration, line buffer control, ingress and egress
   These have 45 ps or more at global route and need nothing beyond the flow.
 clock tree
   The 1.0 tree: a BUFx12 tree on M4 to M7, estimated on M5, with the SRAMs hung on their lanes' leaves. Its
-  insertion delay (350 to 390 ps) and skew (about 40 ps) do not depend on the period.
+  insertion delay (320 to 390 ps in the grade's runs) and skew (40 to 58 ps) do not depend on the period.
 static drop
   The clock is 18% faster, so the sustained run draws about 77 mW, and the drop rises by about a fifth, to
   about 1.9% (VDD) and 2.1% (VSS) on the grid. Above the lanes a channel row is fed by a via stack only where
@@ -753,10 +753,17 @@ hold at FF
   that shift paths are repaired as well. More SLVT cells make fast paths faster, so the hold repair inserts
   more buffers (1,906 at global route in g0). Sign-off then checks hold at FF in both modes.
 
+The plan was built in three attempts (runs/grade_1g25.rst). The first failed sign-off's drop-in check, because
+the pin placer moved the pins for the new netlist, and the grade now takes every pin from the 1.3 DEF. The
+second failed the drop on VSS (3.28%) at the end of a channel row, which the keep-outs above fixed. The third
+(runs g3 and gs3) met every target: setup +30.5 ps at SS, hold +7.1 ps at FF, drop 1.81% and 1.86%, SLVT
+20.0%.
+
 The SLVT share (15.5% in 1.3, 32% allowed) is the lever that the flow's repair uses. It is not a goal of its
 own. The project's target check holds it to 32%, since no sign-off limit covers it.
 
 The spares keep the plan of release 1.2, with its 84 um distance rule. At that distance a one-gate fix costs
-about 95 ps (an x1 gate and its wire), so at 800 ps a spare fix fits the control classes (configuration,
-ingress and egress, lane weights, with 130 ps or more) and not the arithmetic, which closes with 20 to 30 ps.
-A fix there would need its spare closer than about 20 um, or a new base layer.
+about 95 ps (an x1 gate and its wire), so at 800 ps a spare fix fits only paths with that much slack, such as
+those of the ingress, delay lines and egress (+170.7 ps in run g3) and the lane weights (+120.1 ps), and not
+the arithmetic, which closes with 27 to 32 ps. A fix there would need its spare closer than about 20 um, or
+a new base layer.

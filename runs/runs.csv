@@ -55,3 +55,7 @@ gs2,2026-12-20,whole sign-off of g2: 29 passed; ir (VSS 3.28% at a channel row e
 g3,2026-12-20,1.25 GHz grade attempt 3: channel tops kept within 5 um of a supply stack (2b3a15c),9_finish,26.6,0.0,7.1,0,0,5269.0,34513,47.20,362.7,grade_1g25.rst
 t8,2026-12-20,sign-off slack power and ir of g3: drop 1.81% VDD and 1.86% VSS; power 76.6 mW,sign-off,30.5,0.0,7.1,,,5269.0,34513,47.20,362.7,grade_1g25.rst
 ci9,2026-12-20,commit a3c26f7 from a clean clone (CI with the grade; 14 min 13 s beside a sign-off),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,grade_1g25.rst
+gs3,2026-12-20,whole sign-off of g3: 30 passed; record failed (no row yet),sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,grade_1g25.rst
+ci10,2026-12-20,commit 377fc9d (release 2.0 commit) from a clean clone (CI; 12 min 54 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_2_0.rst
+s15,2026-12-20,release 2.0: make signoff --record from a clean checkout of 377fc9d (120 min); 1.0 to 1.2 PASS; the 1.3 and 2.0 sign-offs failed on a full disk,sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,release_2_0.rst
+s15b,2026-12-20,the 1.3 and 2.0 sign-offs of s15 run again in the same checkout and build once the disk was cleared: both PASS,sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,release_2_0.rst

@@ -14,6 +14,21 @@ inanga_hdn,setup_slack_ns,0.047367
 inanga_hdn,synth_cells,25107
 inanga_hdn,timed_endpoints,22980
 inanga_hdn,wire_length_um,434894
+inanga_hdn_1g25,bench_histogram_interval_cycles,33
+inanga_hdn_1g25,bench_latency_cycles,18
+inanga_hdn_1g25,cell_area_um2,5268.98
+inanga_hdn_1g25,core_area_um2,76179.9
+inanga_hdn_1g25,die_area_um2,78634
+inanga_hdn_1g25,excepted_endpoints,4
+inanga_hdn_1g25,exceptions,6
+inanga_hdn_1g25,hold_slack_ns,0.00707
+inanga_hdn_1g25,max_delays_ns,0.8
+inanga_hdn_1g25,period_ns,0.8
+inanga_hdn_1g25,power_mw,76.6415
+inanga_hdn_1g25,setup_slack_ns,0.030493
+inanga_hdn_1g25,synth_cells,27338
+inanga_hdn_1g25,timed_endpoints,23278
+inanga_hdn_1g25,wire_length_um,445970
 inanga_hdn_eco1,bench_histogram_interval_cycles,33
 inanga_hdn_eco1,bench_latency_cycles,18
 inanga_hdn_eco1,cell_area_um2,4977.89
