@@ -90,7 +90,7 @@ Not run
 -------
 
 ``make ci`` is not part of the release run; ``.ci/run`` passed on the release commit in a clean clone (run
-ci10, 12 min 54 s, beside s15). The bad-input tests of the project's checks are not part of ``make
+ci10, 12 min 54 s, beside s15) and on the record commit 2e12521 (run ci11, 13 min 45 s). The bad-input tests of the project's checks are not part of ``make
 signoff``: ``make test-grade-pins`` (a moved pin) and ``make grade-rtl GRADE_RTL_REFERENCE=build/eco1/src/rtl``
 were run on the main build and failed, as they must. The grade's channel row check in the grid stage was seen
 failing on the trial layout described in runs/grade_1g25.rst. The surviving mutant's proof is not part of the

@@ -59,3 +59,4 @@ gs3,2026-12-20,whole sign-off of g3: 30 passed; record failed (no row yet),sign-
 ci10,2026-12-20,commit 377fc9d (release 2.0 commit) from a clean clone (CI; 12 min 54 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_2_0.rst
 s15,2026-12-20,release 2.0: make signoff --record from a clean checkout of 377fc9d (120 min); 1.0 to 1.2 PASS; the 1.3 and 2.0 sign-offs failed on a full disk,sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,release_2_0.rst
 s15b,2026-12-20,the 1.3 and 2.0 sign-offs of s15 run again in the same checkout and build once the disk was cleared: both PASS,sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,release_2_0.rst
+ci11,2026-12-20,commit 2e12521 (release 2.0 record) from a clean clone (CI; 13 min 45 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_2_0.rst
