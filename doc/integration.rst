@@ -27,8 +27,9 @@ For the chip the differences from 1.3 are these:
   the block may take. Above the lanes the channel rows of the SRAM bank stop 5 um from the supply stacks,
   which keeps busy clock cells off the far ends of the rails.
 * The tree is new. Sign-off puts the mean clock arrival at the registers at 330.4 ps at SS (run gs3), against
-  341.8 ps in 1.3, with the port registers at most 17.9 ps from it. A chip that balances its clock to the
-  block's mean arrival, the reference of the port budgets, must take the grade's figure.
+  341.8 ps in 1.3 (run s14), with the port registers at most 17.9 ps from it (14.0 ps in 1.3). A chip that
+  balances its clock to the block's mean arrival, the reference of the port budgets, must take the grade's
+  figure.
 * The grade holds the full spare set of release 1.2 (539 spares and 66 tie cells in the same eleven islands),
   all unused. The ECO 3 fix is in its RTL, not made with spares. At 800 ps a spare gate 84 um from its
   loads costs about 95 ps, which only paths outside the arithmetic can give (specification, Closure plan).

@@ -40,7 +40,8 @@ hold at FF, both modes                   +7.1 ps
 static drop, VDD / VSS                   1.81% / 1.86%
 SRAM read data to lane operand           +366.1 ps (estimate)
 latency and interval                     18 cycles, 33 cycles a histogram
-cells, synthesized / placed              27,338 (reference) / 33,908, and 605 spare and tie cells (none in use)
+cells, synthesized / placed              27,338 / 33,908, and 605 spare and tie cells (none in use), as
+                                         sign-off counts them in gs3, with SRAMs, taps and fill aside
 utilization, routed                      47.20%
 SLVT share                               20.04%
 power on the sustained run               76.6 mW (1.3: 65.2 mW), leakage 1.30 mW (1.3: 1.27 mW)
@@ -87,7 +88,8 @@ new paths, setup at SS / hold at FF      +466.5 ps / +43.2 ps
 static drop, VDD / VSS                   1.57% / 1.77%
 SRAM read data to lane operand           +519.3 ps (estimate)
 latency and interval                     18 cycles, 33 cycles a histogram
-cells, synthesized / placed              25,145 (reference) / 31,944, and 605 spare and tie cells (18 in use)
+cells, synthesized / placed              25,145 / 31,944, and 605 spare and tie cells (18 in use), as
+                                         sign-off counts them in s14, with SRAMs, taps and fill aside
 utilization, routed                      46.93%
 SLVT share                               15.53%
 power on the sustained run               65.2 mW, 54.2 mW of it the SRAMs

@@ -222,8 +222,9 @@ checkout of commit 377fc9d and signed it off: ``SIGNOFF PASS inanga_hdn_1g25: 30
 The grade against 1.3
 ---------------------
 
-Sign-off figures of 1.3 come from run s14 and those of the grade from run gs3; the clock figures from the
-project's clock check on each final block; SLVT and the SRAM path from ``make check-targets``.
+Sign-off figures of 1.3 come from run s14 and those of the grade from run gs3, the cell counts among them.
+The clock figures come from the project's clock check on each routed block (s14 and g3), except the row
+marked sign-off. SLVT and the SRAM path come from ``make check-targets``.
 
 ===================================== ======================= =======================
 figure                                1.3 (1.0625 GHz, s14)   grade (1.25 GHz, gs3)
@@ -233,7 +234,8 @@ WNS at SS, func / shift               +47.1 / +527.9 ps       +30.5 / +397.4 ps
 TNS at SS, func / shift               0 / 0                   0 / 0
 hold at FF, func / shift              +8.5 / +8.5 ps          +7.1 / +7.1 ps
 SRAM read to operand (estimate)       +519.3 ps               +366.1 ps
-cells, synthesized reference          25,136                  27,329
+cells, synthesized (``synth_cells``)  25,145                  27,338
+the same, buffers and ties aside      25,136                  27,329
 cells placed, spare and tie cells     31,944 and 605          33,908 and 605
 SLVT share                            15.53%                  20.04%
 utilization, routed                   46.93%                  47.20%
@@ -241,11 +243,23 @@ wire length                           445,597 um              445,970 um
 clock insertion, mean (range)         360.0 ps (338 to 390)   348.3 ps (322 to 380)
 skew over all registers               52.0 ps                 57.6 ps
 port registers from the mean          at most 16.3 ps         at most 20.5 ps
+the same, sign-off clocks check       at most 14.0 ps         at most 17.9 ps
 leakage                               1.27 mW                 1.30 mW
 total power, sustained run            65.2 mW                 76.6 mW
 of which SRAMs                        54.2 mW                 63.6 mW
 static drop, VDD / VSS                1.57% / 1.77%           1.81% / 1.86%
 ===================================== ======================= =======================
+
+Both cell rows count the same synthesized netlist. ``synth_cells``, which the flow's synthesis stage logs
+and sign-off records in runs/signoff.csv, counts every standard cell and leaves out the nine SRAMs.
+Sign-off's size check also leaves out the 8 buffers and the tie cell, so it reads 9 fewer. The synthesis
+report counts the SRAMs too: 25,154 and 27,347 cells.
+
+The two port register rows differ by their timing. The project's check times the flow's SPEF with the
+SDC's 5% late derate and measures each port group against the mean over the 5,547 clock pins (360.0 ps in
+1.3, 348.3 ps in the grade). Sign-off extracts the routed DEF itself and puts the mean at 341.8 and 330.4 ps.
+In the grade the worst register is a raw input register in both, 20.5 ps early in the project's check and
+17.9 ps early in sign-off's. The limit is 30 ps in the project's check and 40 ps in sign-off's.
 
 Synthesis at 800 ps gives 2,193 more cells than at 941 ps (9%), and the placed grade has 1,964 more than
 1.3 (6%). Power rises by 11.4 mW, 9.4 mW of it in the SRAMs, whose power follows the clock, and 2.0 mW in
@@ -259,4 +273,7 @@ What was not checked
   against its 190 ps budget in g3).
 * The class tables time the routed block with the flow's extraction, not sign-off's. Sign-off's worst setup
   in gs3 (+30.5 ps) is 4 ps above the flow's (+26.6 ps).
+* The SRAM path of g3 reads +362.7 ps in the class table and +366.1 ps in ``make check-targets``, on the
+  same SRAM and lane (``u_sram_0_0`` to ``u_lane_0``). The target check loads the final DEF and SPEF afresh
+  with the slow libraries alone. We did not trace the 3.4 ps between the two.
 * Figures through the SRAMs are estimates (typical view only).

@@ -58,7 +58,8 @@ check      1.3
 ========== =====================================================================
 flow       ``check_flow: passed``, 88 spare clock pins tied
 floorplan  ``check_floorplan: passed`` on the routed DEF, 88 spare flops on no chain
-clock      ``check_clock: passed``, port registers within 16.3 ps of the mean
+clock      ``check_clock: passed``, port registers within 16.3 ps of the mean (14.0 ps in
+           sign-off's clocks check, runs/grade_1g25.rst)
 scan shift ``SCAN SHIFT PASS``, 757 cycles, eight chains
 targets    ``CHECK TARGETS PASS``: SLVT 15.53%, utilization 46.93%, SRAM +519.3 ps
 spare map  ``the spare map is its generator's output``

@@ -68,7 +68,8 @@ check        2.0
 flow         ``check_flow: passed``
 floorplan    ``check_floorplan: passed`` on the placed and the routed DEF
 clock        ``check_clock: passed``: insertion 322.2 to 379.8 ps, skew 57.6 ps, port
-             registers within 20.5 ps of the mean, SRAMs within 14.4 ps of their lanes
+             registers within 20.5 ps of the mean (17.9 ps in sign-off's clocks check,
+             runs/grade_1g25.rst), SRAMs within 14.4 ps of their lanes
 scan shift   ``SCAN SHIFT PASS``, 757 cycles at 10 ns, eight chains
 targets      ``CHECK TARGETS PASS``: SLVT 20.04%, utilization 47.20%, SRAM +366.1 ps
 four-state   ``FOURSTATE PASS`` on the grade's RTL

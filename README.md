@@ -24,7 +24,12 @@ The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a 
 377fc9d, which also rebuilt and signed off 1.0 to 1.3, and whose last two sign-offs were run again as s15b
 (runs/release_2_0.rst, runs/grade_1g25.rst). The
 SRAM has only a typical timing view, so every figure of a path through it is an estimate. Cell counts give
-the spare and tie cells apart, since they serve later fixes and not the size target.
+the spare and tie cells apart, since they serve later fixes and not the size target. The port registers'
+distance from the mean clock arrival is that of sign-off's clocks check at SS (s14, and gs3 on the database
+that s15 rebuilt bit for bit). The project's clock check on the routed block reads 16.3 ps (s14) and 20.5 ps
+(g3) instead, because it times the flow's SPEF with the SDC's 5% late derate and takes the mean over the
+5,547 clock pins (360.0 and 348.3 ps), while sign-off extracts the routed DEF itself (mean 341.8 and
+330.4 ps).
 
 | target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | source |
 |---|---|---|---|---|
@@ -33,7 +38,7 @@ the spare and tie cells apart, since they serve later fixes and not the size tar
 | SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | `make check-targets` on each block |
 | latency, header to first filtered word | ≤ 20 cycles, constant | 18 cycles at every window | 18 cycles at every window | bench, workload run |
 | throughput | ≤ 33 cycles a histogram | 33.0 (32.2 M/s) | 33.0 (37.9 M/s) | bench, workload run |
-| port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | sign-off, sdc and clocks |
+| port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | sign-off, sdc and clocks (s14, gs3) |
 | static IR drop, bumps on a 45 um grid | ≤ 3% per rail, SRAMs at 3 mW (1.3) and 3.53 mW (2.0) | 1.57% VDD (11.0 mV), 1.77% VSS (12.4 mV) | 1.81% (12.7 mV) VDD, 1.86% (13.0 mV) VSS | sign-off, ir |
 | SLVT share | ≤ 32% of cells | 15.53% | 20.04% | `make check-targets` |
 | signal layers / power layers | M1–M7 / M8–M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | sign-off routing, floorplan check |
