@@ -14,7 +14,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
     puts "parasitics: estimated from the placement"
 }
 
-set period 941.176
+# Period of the level's functional clock, from its SDC
+set clocks [all_clocks]
+if {[llength $clocks] != 1} { error "expected one clock in $::sdc_file, found [llength $clocks]" }
+set period [get_property [lindex $clocks 0] period]
+if {$period <= 0} { error "clock [get_full_name [lindex $clocks 0]] has no period" }
+puts [format "period: %.3f ps from %s" $period $::sdc_file]
 # Registers on port paths must lie within 5% of the period or 30 ps of the mean, whichever is tighter
 set port_limit [expr {min(0.05 * $period, 30.0)}]
 set sram_limit 30.0
