@@ -122,9 +122,10 @@ signoff: finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish
 	$(MAKE) --no-print-directory -o grade-finish grade-signoff || status=1; \
 	exit $$status
 
-# Static drop of the grid on the placed design, fed at the sign-off bumps
+# Static drop of the grid on the placed design, fed at the sign-off bumps of the level
+IR_LEVEL ?= inanga_hdn
 ir-estimate: place
-	IR_DB=$(FLOW_DIR)/5_place.def IR_OUT=$(FLOW_DIR)/ir_estimate $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/ir_estimate.tcl \
+	IR_DB=$(FLOW_DIR)/5_place.def IR_OUT=$(FLOW_DIR)/ir_estimate IR_LEVEL=$(IR_LEVEL) $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/ir_estimate.tcl \
 		> $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -h '^IR' $(FLOW_DIR)/ir_estimate.log
 

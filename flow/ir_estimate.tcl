@@ -24,10 +24,18 @@ set sheet_ohms {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M
 set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 dict for {layer ohms} [dict merge $sheet_ohms $cut_ohms] { [$tech findLayer $layer] setResistance $ohms }
 
+# Sign-off configuration of the level (IR_LEVEL, default inanga_hdn), for its bumps and its SRAM power
+set level [expr {[info exists ::env(IR_LEVEL)] ? $::env(IR_LEVEL) : "inanga_hdn"}]
+set config $root/signoff/$level.toml
+set limits $root/signoff/$level.limits.toml
+if {![regexp -line {^macro_mw\.fakeram7_2048x39 = ([0-9.]+)} [read [open $limits]] -> sram_mw]} {
+    error "no SRAM power in $limits"
+}
+puts "level $level: each SRAM at $sram_mw mW"
+
 # Power by instance
-# Each SRAM takes the 6.0 mW of the sustained run (its view's internal power plus the 3 mW allowed for what the view
-# leaves out). The rest of the run's power, 10.9 mW, is shared out by cell area.
-set sram_mw 6.0
+# Each SRAM takes its level's figure from the specification's limits, as sign-off does. The rest of the run's
+# power, 10.9 mW, is shared out by cell area.
 set logic_mw 10.9
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -50,7 +58,7 @@ foreach inst [$block getInsts] {
 # The bumps of the supply model, read from the sign-off configuration: a square of the strap's width on M9 at each
 # point. They replace the nets' block pins, which are the whole straps.
 proc feed_points {net} {
-    set text [read [open $::root/signoff/inanga_hdn.toml]]
+    set text [read [open $::config]]
     if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $text -> body]} { error "no sources.$net in the sign-off configuration" }
     set points [regexp -all -inline {\["(M\d)", ([0-9.]+), ([0-9.]+)\]} $body]
     if {![llength $points]} { error "sources.$net holds no point" }
