@@ -54,12 +54,12 @@ compact-route: compact-src compact-tree
 compact-finish: compact-src compact-tree
 	$(COMPACT_MAKE) finish
 
-# Worst path of each class behind the tree on the global routes, the congestion map of the tree stage's DEF and
-# the density map of the placement, for the run records
+# Worst path of each class at the end of global routing, on routes made again, the congestion map of the tree
+# stage's DEF and the density map of the placement, for the run records
 .PHONY: compact-measure
 compact-measure: compact-global-route
 	@mkdir -p $(COMPACT_CHECKS)
-	cd $(COMPACT_TREE) && CLASS_DB=build/flow/6_cts.odb CLASS_TREE_BUILT=1 CLASS_GLOBAL_ROUTE=1 \
+	cd $(COMPACT_TREE) && CLASS_DB=build/flow/7_global_route.odb CLASS_TREE_BUILT=1 CLASS_GLOBAL_ROUTE=1 \
 		CLASS_OUT=$(abspath $(COMPACT_CHECKS))/path_classes_grt.tsv $(PNR_CMD) $(abspath 1g25/path_classes.tcl) \
 		> $(abspath $(COMPACT_CHECKS))/path_classes_grt.log 2>&1 || { tail -5 $(abspath $(COMPACT_CHECKS))/path_classes_grt.log; exit 1; }
 	cd $(COMPACT_TREE) && PICTURE_DEF=build/flow/6_cts.def PICTURE_PNG=$(abspath $(COMPACT_CHECKS))/congestion.png \
