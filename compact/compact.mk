@@ -198,6 +198,14 @@ compact-channels:
 		|| { grep -h 'channel\|Error' $(COMPACT_CHECKS)/channels.log; exit 1; }
 	@grep -h '^channel rows' $(COMPACT_CHECKS)/channels.log
 
+# The channel check on the grid stage's DEF alone, for CI
+.PHONY: compact-channels-placed
+compact-channels-placed:
+	@mkdir -p $(COMPACT_CHECKS)
+	$(call COMPACT_CHANNEL_CHECK,$(COMPACT_FLOW)/3_pdn.def) > $(abspath $(COMPACT_CHECKS))/channels.log 2>&1 \
+		|| { grep -h 'channel\|Error' $(COMPACT_CHECKS)/channels.log; exit 1; }
+	@grep -h '^channel rows' $(COMPACT_CHECKS)/channels.log
+
 # The channel check must fail on the grid stage's DEF with the second channel, its two SRAMs and its rows,
 # moved 2.48 um east, off its straps
 test-compact-channels:
