@@ -151,6 +151,7 @@ compact-checks: compact-finish
 	$(MAKE) --no-print-directory compact-pins || status=1; \
 	$(MAKE) --no-print-directory compact-rtl || status=1; \
 	$(MAKE) --no-print-directory -o compact-finish compact-channels || status=1; \
+	$(MAKE) --no-print-directory -o compact-finish compact-spare-reach || status=1; \
 	$(MAKE) --no-print-directory -o compact-finish compact-room || status=1; \
 	$(MAKE) --no-print-directory -o compact-finish compact-classes || status=1; \
 	exit $$status
@@ -193,9 +194,9 @@ COMPACT_CHANNEL_CHECK = cd $(COMPACT_TREE) && CHECK_DEF=$(abspath $(1)) $(OPENRO
 compact-channels:
 	@mkdir -p $(COMPACT_CHECKS)
 	$(call COMPACT_CHANNEL_CHECK,$(COMPACT_FLOW)/3_pdn.def) > $(abspath $(COMPACT_CHECKS))/channels.log 2>&1 \
-		|| { grep -h 'channel\|Error' $(COMPACT_CHECKS)/channels.log; exit 1; }
+		|| { grep -h 'channel\|Error' $(abspath $(COMPACT_CHECKS))/channels.log; exit 1; }
 	$(call COMPACT_CHANNEL_CHECK,$(COMPACT_FINAL)/inanga_hdn.def) >> $(abspath $(COMPACT_CHECKS))/channels.log 2>&1 \
-		|| { grep -h 'channel\|Error' $(COMPACT_CHECKS)/channels.log; exit 1; }
+		|| { grep -h 'channel\|Error' $(abspath $(COMPACT_CHECKS))/channels.log; exit 1; }
 	@grep -h '^channel rows' $(COMPACT_CHECKS)/channels.log
 
 # The channel check on the grid stage's DEF alone, for CI
@@ -203,7 +204,7 @@ compact-channels:
 compact-channels-placed:
 	@mkdir -p $(COMPACT_CHECKS)
 	$(call COMPACT_CHANNEL_CHECK,$(COMPACT_FLOW)/3_pdn.def) > $(abspath $(COMPACT_CHECKS))/channels.log 2>&1 \
-		|| { grep -h 'channel\|Error' $(COMPACT_CHECKS)/channels.log; exit 1; }
+		|| { grep -h 'channel\|Error' $(abspath $(COMPACT_CHECKS))/channels.log; exit 1; }
 	@grep -h '^channel rows' $(COMPACT_CHECKS)/channels.log
 
 # The channel check must fail on the grid stage's DEF with the second channel, its two SRAMs and its rows,
@@ -227,3 +228,26 @@ compact-room:
 	python3 compact/room.py $(COMPACT_FLOW)/5_place.def $(addprefix --lef ,$(COMPACT_LEFS)) > $(COMPACT_CHECKS)/room_place.txt
 	python3 compact/room.py $(COMPACT_FINAL)/inanga_hdn.def $(addprefix --lef ,$(COMPACT_LEFS)) > $(COMPACT_CHECKS)/room_final.txt
 	@cat $(COMPACT_CHECKS)/room_place.txt $(COMPACT_CHECKS)/room_final.txt
+
+# Spare reach from every row site of the routed block, so that a later fix finds spares within the rule
+# wherever it places a cell
+.PHONY: compact-spare-reach test-compact-spare-reach
+compact-spare-reach:
+	@mkdir -p $(COMPACT_CHECKS)
+	python3 compact/spare_reach.py --plan compact/spares.tsv --def $(COMPACT_FINAL)/inanga_hdn.def \
+		$(addprefix --lef ,$(COMPACT_LEFS)) > $(COMPACT_CHECKS)/spare_reach.log 2>&1; status=$$?; \
+		cat $(COMPACT_CHECKS)/spare_reach.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^SPARE REACH PASS' $(COMPACT_CHECKS)/spare_reach.log; then exit 1; fi
+
+# The reach check must fail on the routed block with the third channel's island moved 20 um north
+test-compact-spare-reach:
+	@mkdir -p $(COMPACT_CHECKS)
+	python3 compact/move_island.py $(COMPACT_FINAL)/inanga_hdn.def pins_3 20 > $(COMPACT_CHECKS)/moved_island.def
+	@if python3 compact/spare_reach.py --plan compact/spares.tsv --def $(COMPACT_CHECKS)/moved_island.def \
+		$(addprefix --lef ,$(COMPACT_LEFS)) > $(COMPACT_CHECKS)/bad_reach.log 2>&1; then \
+		echo "the reach check passed a block with an island moved away"; exit 1; \
+	elif grep -q '^SPARE REACH FAIL' $(COMPACT_CHECKS)/bad_reach.log; then \
+		grep -m 2 '^FAIL' $(COMPACT_CHECKS)/bad_reach.log; echo "the reach check failed the moved island, as it must"; \
+	else \
+		tail -3 $(COMPACT_CHECKS)/bad_reach.log; echo "the reach check failed for another reason"; exit 1; \
+	fi
