@@ -478,6 +478,115 @@ G1 to G10 came from it. G11 and G12 came from the grade's first two whole sign-o
        the taps, and the grid stage checks every such row against the real straps.
      - sign-off ir on the grade; the grid stage's row check
 
+The compact derivative
+----------------------
+
+The plan of the derivative (the specification's section on it) was read against the requirements, the
+derivative's limits and the budgets before its channel widths were fixed, which gave C1 and C2. Once the
+section held the base measurement and the designed floorplan (runs c0 and c2), one reader read it again for
+faults at the budgets: band capacity, channel routing, the SRAMs' pin access, the drop with fewer bumps, hold
+at FF and spare distances in the new outline. That gave C3 to C8. C9 to C11 came from the derivative's first
+layout and its first whole sign-off (runs c1 and cs1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Channel width set without the supply straps. With 1.6 um M9 straps, VDD and VSS in turn every 5 um, a
+       channel narrower than about 10.6 um has rows that no strap of one net crosses, and a wider one meets
+       both nets only by chance, as in the 1.25 GHz grade's run gs2 (VSS 3.28% at a row end 9.1 um from its
+       only stack).
+     - serious
+     - Each channel is set on the straps: its rows start within 0.40 um east of a strap centre and end west of
+       the centre 10 um on, so every site lies within 5 um of a stack of each net (specification, the compact
+       derivative, Floorplan).
+     - the grid stage's row check (``compact-channels``), seen failing on a channel moved 2.48 um east
+       (``make test-compact-channels``); sign-off grid and ir
+   * - C2
+     - Room for logic overstated. The band under the bank and the strips beside it lose rows to the halo and
+       to the M8 straps, and the units kept west and east of the bank in 1.3 could spill into the band, which
+       already carried the most wire.
+     - serious
+     - The specification counts the rows by region after the halos and the M8 bands, against the cell area
+       placed there, and names the units in each. The base layout went to global route before the channels
+       were fixed (run c0: no overflow, 84 gcells over the adjusted capacity, 82 of them in the band and at
+       the foot of the side strips). The side units take 1,059 um2 in 1.3, not 3,000, and no unit moves into
+       the band.
+     - ``make compact-room``; the congestion map and overflow of runs c0 and c3 in the run record
+   * - C3
+     - Spare distance held by the placement, not by the plan. In run c2 the worst logic cell lay 82.7 um from
+       a spare, and free sites at the third channel's mouth (199.6, 77.6) lay 84.8 to 88.1 um from one, so a
+       later fix placed there would have broken the 84 um rule.
+     - moderate
+     - The third channel's island moved from y = 160 to 140 um. The reach is measured from every row site,
+       not only from the cells that stand (run c3: worst 78.6 um).
+     - ``make compact-spare-reach`` on every routed block, seen failing on c2 and on an island moved 20 um
+       north (``make test-compact-spare-reach``)
+   * - C4
+     - Rail reach outside the channels. In run c2 the lone SRAM's lane strip, which holds lane 0, ended
+       9.0 um from a VDD stack, because its rows stopped short of the strap at 29.16 um. The rows at the core's
+       west and east ends lie 7.0 um (VDD) and 8.2 um (VSS) from a stack.
+     - moderate
+     - SRAM 0 moved to 31.10 um, so the lane strip's rows end on the VDD strap, and the row check covers the
+       lane strip. The core's ends stay as in 1.3 (7.0 and 8.0 um there), which its sign-offs passed; the
+       specification says so.
+     - the grid stage's row check, which failed on c2's grid and passes on c3's; sign-off ir
+   * - C5
+     - The section gave the band as 30 um high against 56 um in 1.3, counting the core margin as room. It has
+       28.1 um of rows (104 rows), against 54.0 um.
+     - minor
+     - The text gives the rows.
+     - ``make compact-room`` (row areas)
+   * - C6
+     - The section said four fifths of the room beside the bank go west, but the share is taken of an
+       estimated bank width, so the placed split differs (28.1 and 11.2 um in c2).
+     - minor
+     - The text gives the measured strips (28.9 and 11.2 um in c3).
+     - ``compact/room.py`` prints the bank's edges
+   * - C7
+     - The unit column counted only named cells, about half the cell area. By fan-in, 62% of the peak stage
+       lies in the band's east end, as in 1.3, while the settings said the band took the egress. Five of the
+       88 gcells over the adjusted capacity in c2 were not accounted for (over SRAMs 0 and 8).
+     - minor
+     - The table says what it counts, the peak stage's compares are placed in the band's east end in the
+       text and the settings, and the congestion count covers every gcell.
+     - ``make compact-room`` and ``compact-measure``
+   * - C8
+     - Runs c0 to c2 had no record, and the integration notes did not cover the derivative. The drop was
+       computed with the chip's bump grid on the block's origin; at other offsets each net gets between 36
+       and 70 source points instead of 44 and 36.
+     - minor
+     - The run record and the run table give every run. The integration notes give the derivative's pins,
+       bumps and drop, and ask for the block's origin on the bump grid or a new drop analysis.
+     - runs/compact.rst; sign-off ir at the chip's real alignment (not run here)
+   * - C9
+     - Where an SRAM's halo cut an M9 strap, the grid had a narrower M8 to M9 via beside the centre, and the
+       M8 bridges added the full via on top: 896 cut shorts and spacing faults on V8 after detailed routing
+       (run c1).
+     - serious
+     - The narrower via gives way to the full one (compact/flow.patch, grid stage).
+     - the router's DRC count and sign-off drc
+   * - C10
+     - Timing repair at placement removed the buffer of one scan output, and the tree stage, which moves
+       chain ends ahead of those buffers, stopped (run c1).
+     - moderate
+     - The scan output buffers are kept from repair, and released only while the tree stage rewires the
+       chain ends.
+     - the tree stage stops on a missing buffer; ``scan-shift`` through every chain
+   * - C11
+     - The east strip is narrower than a strap pitch, so the grid's M8 straps stopped short of the
+       outermost M9 straps, and the VSS strap at 294.16 um reached M8 nowhere. The project's grid check failed
+       on it and VSS dropped 2.87% at the east edge (run cs1).
+     - serious
+     - The M8 bridges reach over the outermost M9 straps of their net (VSS 1.63% in run c2's ir check).
+     - ``check-floorplan`` grid items; sign-off ir
+
 Noted without a fault
 ---------------------
 

@@ -767,3 +767,162 @@ about 95 ps (an x1 gate and its wire), so at 800 ps a spare fix fits only paths 
 those of the ingress, delay lines and egress (+170.7 ps in run g3) and the lane weights (+120.1 ps), and not
 the arithmetic, which closes with 27 to 32 ps. A fix there would need its spare closer than about 20 um, or
 a new base layer.
+
+The compact derivative
+----------------------
+
+The compact derivative is the same block in a smaller outline, so that the chip gets back area that release 1.3
+leaves unused. In 1.3 the standard cells fill only about 12% of the core outside the SRAMs, and the block
+closes with 47 ps to spare. The derivative runs the function of release 1.3 cycle for cycle at 1.0625 GHz in
+an outline of 304.56 x 203.04 um (61,838 um2, 78.6% of 1.3's 78,634 um2). It is built again from synthesis,
+as base layers of its own, and is release 3.0. Releases 1.0 to 2.0 stay as they are.
+
+What stays
+~~~~~~~~~~
+
+Everything but the outline and the pins' positions:
+
+* the function, latency (18 cycles) and interval (33 cycles), judged by the 1.3 testbench, model and cases;
+* the ports, the edge of every pin and the order of the pins along each edge, which sign-off holds to the
+  1.3 DEF;
+* the clock (941.176 ps in the functional mode, 10 ns in shift mode) and the port budgets (470 ps raw, 425 ps
+  prior, 380 ps filtered, 190 ps and 2 ns for the scan ports);
+* the corners (SS, 0.63 V, 100 C for setup; FF for hold), 5% OCV, 28 ps setup and 8 ps hold uncertainty;
+* scan shift at 100 MHz, with eight chains through every flip-flop but the synchronizer's first stage;
+* signals on M1 to M7 and the grid on M8 and M9, with 3 mW per SRAM and at most 3% of drop on each rail;
+* the SLVT ceiling of 32% of cells;
+* the spare plan of release 1.2 (eleven islands of 55 cells with their tie cells, every logic cell within
+  84 um of a spare of each type), with the islands placed again for the new outline.
+
+The derivative's sources are kept as patches, as the grade's are. Its RTL is the ECO 3 patched copy with
+compact/rtl.patch on top, which is empty, because no timing or congestion report has asked for a change. Its
+stage scripts are the 1.0 scripts with compact/flow.patch on top, and its SDC files stand whole in
+compact/constraints.
+
+Outline
+~~~~~~~
+
+The outline keeps the 1.5 to 1 ratio and the die grid of 6.48 x 4.32 um steps, with the long side west to
+east and the same 2.16 um margin to the core. 47 steps give a die of 304.56 x 203.04 um and a core of
+300.24 x 198.72 um (59,664 um2). Release 1.3's 5,060 um2 of cells, 30,483 um2 of SRAM and 276 um2 of taps fill
+60.0% of that core. The flow measures 57.5% at the floorplan (the synthesized netlist before scan, with the
+SRAMs), 59.1% once placed and 60.35% routed (``check-floorplan`` on run c2).
+
+The pins keep their edges and their order. On each edge the pins move as one group, on their 1.3 tracks and
+at their 1.3 spacing, so that the group's centre keeps its place along the shorter edge: the raw and prior
+pins move 4.80 um south, the filtered pins 4.94 um south, and the clock, reset and scan pins 19.44 um west.
+compact/pins.py makes the table from the 1.3 DEF.
+
+Base measurement
+~~~~~~~~~~~~~~~~
+
+Before the floorplan was designed, the 1.3 RTL went through the 1.0 flow at 941.176 ps into the new outline
+(run c0, ``make compact-base``). Only what the outline forces was changed: the die steps, the M8 straps moved
+down with the bank (35 to 195 um), and the pin regions scaled with the edges. The 1.0 floorplan then fits as
+it stands. Its bank of 257 um leaves 29 um west of it and 14 um east, and the band under the bank has 28.1 um
+of rows (104 rows) below the 2 um halo, against 54.0 um in 1.3.
+
+The table gives the worst setup path of each class at the end of global routing, on routes made again by
+``1g25/path_classes.tcl``, for the base and for the designed floorplan of release 3.0 (run c3).
+
+============================== ========== ========== ======== ========== ========== ========
+class                          c0 slack   c0 gate /  c0 below c3 slack   c3 gate /  c3 below
+                               (ps)       wire (ps)  0        (ps)       wire (ps)  0
+============================== ========== ========== ======== ========== ========== ========
+lane multiplier                +24.5      775 / 10   0        +19.1      723 / 9    0
+SRAM read to operand register  +512.6     107 / 10   0        +438.7     186 / 10   0
+lane weights, delay-line data  +155.8     569 / 48   0        +93.3      713 / 10   0
+weight unit and dividers       +22.4      739 / 44   0        +23.5      729 / 38   0
+group and total adders         +28.5      702 / 17   0        +16.7      759 / 33   0
+peak stage and depth           +22.8      747 / 7    0        +21.1      755 / 10   0
+configuration                  +132.3     603 / 109  0        +111.1     609 / 99   0
+line buffer control            +115.2     705 / 3    0        +40.2      774 / 5    0
+ingress, delay lines, egress   +334.2     355 / 47   0        +169.3     527 / 91   0
+raw and prior stream inputs    +209.1     136 / 3    0        +200.4     144 / 5    0
+filtered stream outputs        +356.0     59 / 5     0        +290.2     139 / 7    0
+scan and reset inputs          +102.5     236 / 82   0        +62.6      423 / 82   0
+scan outputs                   +425.4     111 / 28   0        +433.8     77 / 63    0
+============================== ========== ========== ======== ========== ========== ========
+
+The base already closes at global route: WNS +18.7 ps, TNS 0, no overflow, and 84 gcells over the adjusted
+capacity, 82 of them in the band and at the foot of the side strips (run c0). Gate delay is 94 to 99% of every
+path within 30 ps of the limit, so the smaller outline costs no speed where the block is tight. The slack of
+the classes that close with 20 ps or so moves by several picoseconds from one placement to the next, as the
+flow's repair stops once each stage has its margin. The measurement left three things to design: the channels
+against the straps, the room beside the bank, and the spares.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow. The raw and prior streams enter low on the west edge, where the ingress
+and the delay lines lie in the west end of the band. The configuration banks and the weight unit fill the
+strip west of the bank, beside the streams and the lone SRAM 0. Read data leaves each SRAM on the lower 68 um
+of its pin edge, so the lanes sit in the channel mouths, and the lone SRAM's lane in a strip of channel width
+west of it. The group sums run east along the band, where the accumulate array lies under the bank. The peak
+stage's registers and the egress are held in the east strip, beside the filtered pins, and the peak stage's
+compares spread into the east end of the band, as in 1.3.
+
+The bank keeps 1.3's order: SRAM 0 alone with its pins to the west, then four facing pairs, each MY macro
+facing its R0 partner across a channel. Two rows of upright SRAMs need 333 um of height and a column of lying
+ones more than 199 um, so the bank stays upright along the north edge. A mix of upright and lying SRAMs
+would split the lanes from the adders and was not tried.
+
+Each channel is set on the M9 straps. The straps are 1.6 um wide, VSS and VDD in turn every 5 um, so a
+10 um row has a strap of one net at each end and one of the other in the middle, and every site of it lies
+within 5 um of a via stack of each net. Each channel's rows therefore start within 0.40 um east of a strap
+centre and end west of the centre 10 um on, and the back gaps between the macros take up what is left (5.6 to
+6.0 um). The channels come out 13.4 to 13.8 um wide, against 14.2 um in 1.3, and the pairs lie 60.05 um
+apart, so every channel's rows start 0.19 to 0.34 um east of a strap centre. The lone SRAM's lane strip is its
+channel, so SRAM 0 stands where the strip's rows end within 0.40 um west of a strap centre (at 31.10 um; at
+30.24 um in run c2 they ended 9.0 um from a VDD stack). The keep-out of the 1.25 GHz grade, which cuts channel
+rows to within 5 um of a stack of each net, runs over the whole channel height and cuts nothing here. The grid
+stage checks every row in the channels and in the lane strip against the real straps, and ``make
+test-compact-channels`` shows that check failing on the second channel moved 2.48 um east.
+
+The room beside the bank is 28.9 um west of it and 11.2 um east (the bank spans 31.10 to 291.19 um). The
+west strip takes the configuration and the weight unit, the east strip only the peak stage's registers and the
+egress. The strips lose the rows under the M8 straps (3.78 um in every 10 um above the band). The table gives
+the rows left for cells in each region after the halos and the M8 bands, and the cell area placed there, for
+release 1.3 (final DEF of run s14), the base and release 3.0 (placed DEFs of c0 and c3, ``compact/room.py``,
+taps, fill and spares apart). The side strips are counted over their full height, and the band only under the
+bank and the lone SRAM's lane strip. The last column names the units with the most named cells (registers
+and the few gates that keep their unit's name) in each region; about half the cell area has no unit name.
+
+===================== ================ ================ ================ ===============================
+region                1.3 rows / cells c0 rows / cells  c3 rows / cells  largest units placed in c3
+                      (um2)            (um2)            (um2)            (um2 of named cells)
+===================== ================ ================ ================ ===============================
+west of the bank      6,576 / 725      2,017 / 658      2,017 / 655      configuration 544, weight 111
+lane strip of SRAM 0  1,231 / 64       1,239 / 337      1,239 / 375      weight 63
+band under the bank   14,747 / 2,780   7,723 / 2,312    7,801 / 2,354    lanes 244, raw delay 118,
+                                                                         prior delay 113
+channels              4,232 / 397      4,232 / 542      3,917 / 529      line buffer 154, lanes 145
+east of the bank      4,141 / 334      1,698 / 295      1,292 / 295      egress 174, peak stage 93
+total                 30,927 / 4,300   16,910 / 4,144   16,266 / 4,208
+===================== ================ ================ ================ ===============================
+
+In the compact outline the rows beside the bank shrink to less than half, and the band to 53%. The units held
+west and east of the bank in 1.3 take 1,059 um2 of cells there, far less than the 3,000 um2 that the plan
+first assumed, and they still fit: the configuration banks and the weight unit fill a third of the west
+strip's rows, the weight unit's logic spills into the lone SRAM's lane strip (375 um2 there, against 64 um2 in
+1.3), and the egress and the peak stage's registers fill 23% of the east strip. So no unit moves into the
+band. The band holds what it held in 1.3: the ingress, both delay lines, the prior lane (``u_lane_9``), the
+accumulate array, the peak stage's compares and the lower parts of the lanes and the line buffer control, now
+at 30% of its rows against 19%. It carries the most wire, as in 1.3: at global route 56 of c3's 86 gcells
+over the adjusted capacity lie in it, 26 at the foot of the side strips and 4 above the band, none more than
+2 tracks over, with no overflow.
+
+The spare plan keeps its eleven islands: three in the band, two in the west strip, one in the east strip,
+and one near the top of each channel and of the lone SRAM's lane strip, where the line buffer's address and
+write registers lie (compact/spares.tsv). The third channel's mouth lies 25 um west of the band's east island,
+so its own island stands at y = 140 um, where the others stand at 160 um. The spare check measures the 84 um
+rule from every logic cell of the routed block, and ``make compact-spare-reach`` from every row site, so that
+a later fix finds its spares wherever it lands. In run c2, with the island at 160 um, sites at the third
+channel's mouth lay 88 um from a spare.
+
+The chip's bumps keep their 45 um grid over the block's origin, so the smaller outline has 44 VDD and 36 VSS
+source points on the straps instead of 55 and 40. The last VSS column of bumps falls beyond the east edge,
+so the straps east of x = 274 um are fed only through the M8 straps. Those reach over the outermost M9
+straps of their net (in run c1 they did not, and the east strip read 2.87% on VSS). The rows at the core's
+west and east ends lie up to 7.0 um (VDD) and 8.2 um (VSS) from a stack, as in 1.3 (7.0 and 8.0 um); only
+the channels and the lane strip are held to 5 um.
