@@ -11,7 +11,9 @@ Ports
 
 The block has one clock, ``clk``. Every input is sampled and every output changes at the rising edge. The
 1.25 GHz grade has the same ports, cycles and function as release 1.3. Only its clock is faster, so every
-figure in cycles below holds for both grades.
+figure in cycles below holds for both grades. The compact derivative (release 3.0) has the ports, cycles,
+function and clock of release 1.3 in a smaller outline, with its pins on the same edges and in the same order
+(Outline and pin positions, below).
 Cycle k ends with rising edge k, which samples the words on the ports in cycle k. Every output is driven
 straight from a register.
 
@@ -38,6 +40,22 @@ The streams are AXI4-Stream without ``tready``: a word is transferred at every r
 
 In functional operation ``scan_en`` must be held at 0. ``scan_in`` is ignored then, and ``scan_out``
 carries the scan chains' last flip-flops, which the receiver must ignore.
+
+Outline and pin positions
+-------------------------
+
+The pins of each edge lie in one group, in the same order and at the same spacing in every release. Only the
+outline and the groups' places differ. Positions are the pins' centres from the block's origin, along the
+edge (the abstract in the views gives every pin).
+
+============================ ========================================= ==============================================
+item                         releases 1.0 to 2.0                       release 3.0 (compact derivative)
+============================ ========================================= ==============================================
+die                          343.44 x 228.96 um                        304.56 x 203.04 um
+west edge, 80 pins on M4     y = 29.340 to 55.644                      y = 24.540 to 50.844
+east edge, 40 pins on M4     y = 37.884 to 49.788                      y = 32.940 to 44.844
+south edge, 19 pins on M5    x = 111.804 to 231.516, ``clk`` 169.788   x = 92.364 to 212.076, ``clk`` 150.348
+============================ ========================================= ==============================================
 
 Words and tags
 --------------
