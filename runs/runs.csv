@@ -60,3 +60,12 @@ ci10,2026-12-20,commit 377fc9d (release 2.0 commit) from a clean clone (CI; 12 m
 s15,2026-12-20,release 2.0: make signoff --record from a clean checkout of 377fc9d (120 min); 1.0 to 1.2 PASS; the 1.3 and 2.0 sign-offs failed on a full disk,sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,release_2_0.rst
 s15b,2026-12-20,the 1.3 and 2.0 sign-offs of s15 run again in the same checkout and build once the disk was cleared: both PASS,sign-off,30.5,0.0,7.1,0,0,5269.0,34513,47.20,366.1,release_2_0.rst
 ci11,2026-12-20,commit 2e12521 (release 2.0 record) from a clean clone (CI; 13 min 45 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_2_0.rst
+c0,2026-12-21,compact base: the 1.3 RTL through the 1.0 flow with the 1.0 floorplan fitted into 304.56 x 203.04 um (compact/base.patch; f6b15c6),7_global_route,18.7,0.0,2.6,0,,5371.5,36408,60.38,517.7,compact.rst
+c1,2026-12-21,compact attempt 1: channels set on the M9 straps; pins from the table; spare islands (uncommitted state before f6b15c6),9_finish,27.4,0.0,7.4,0,0,5354.3,36456,60.35,504.1,compact.rst
+cs1,2026-12-21,whole sign-off of c1: 30 passed; record failed; VSS drop 2.87% at the east edge; project grid check failed,sign-off,35.1,0.0,7.2,0,0,5354.3,36456,60.35,,compact.rst
+c2,2026-12-21,compact attempt 2: M8 bridges reach over the outermost M9 straps (f6b15c6),9_finish,27.4,0.0,7.4,0,0,5354.3,36456,60.35,504.1,compact.rst
+cs2,2026-12-21,whole sign-off of c2: 30 passed; record failed (no row yet); drop 1.53% VDD and 1.63% VSS,sign-off,35.1,0.0,7.2,0,0,5354.3,36456,60.35,,compact.rst
+c3,2026-12-21,compact attempt 3: lane strip of SRAM 0 on a strap; third channel's spare island lower (5b01386),9_finish,16.3,0.0,5.4,0,0,5543.4,38429,60.67,437.7,compact.rst
+cs3,2026-12-21,whole sign-off of c3: 29 passed; slack failed (hold -2.5 ps from scan_in[2] at FF) and record,sign-off,17.8,0.0,-2.5,0,0,5543.4,38429,60.67,,compact.rst
+c4,2026-12-21,compact attempt 4: input ports' hold repaired with 15 ps more margin on the routed block (6f56a31),9_finish,16.3,0.0,5.4,0,0,5549.0,38499,60.67,437.7,compact.rst
+cs4,2026-12-21,whole sign-off of c4: 30 passed; record failed (no row yet); drop 1.15% VDD and 1.65% VSS; power 65.4 mW,sign-off,17.8,0.0,4.6,0,0,5549.0,38499,60.67,438.1,compact.rst
