@@ -525,7 +525,7 @@ layout and its first whole sign-off (runs c1 and cs1).
        later fix placed there would have broken the 84 um rule.
      - moderate
      - The third channel's island moved from y = 160 to 140 um. The reach is measured from every row site,
-       not only from the cells that stand (run c3: worst 78.6 um).
+       not only from the cells that stand (run c4: worst 80.0 um, for BUF, at the block's north-east corner).
      - ``make compact-spare-reach`` on every routed block, seen failing on c2 and on an island moved 20 um
        north (``make test-compact-spare-reach``)
    * - C4

@@ -3,7 +3,8 @@ Integration notes
 
 Inanga-HDN is delivered as a routed flat block on ASAP7. These notes add what chip integration needs
 beyond the interface document. They describe release 1.3, a fix of the second-peak field (ECO 3) made in
-metal only with spare cells on the routed database of release 1.2. Release 1.2 added the spare cells (ECO 2)
+metal only with spare cells on the routed database of release 1.2, and then what differs for the 1.25 GHz
+grade (release 2.0) and the compact derivative (release 3.0). Release 1.2 added the spare cells (ECO 2)
 to release 1.1, which is ECO 1 (the minimum peak height) made on the routed database of release 1.0.
 
 The 1.25 GHz grade (release 2.0)
@@ -43,6 +44,45 @@ the pins from ``1g25/pins.tsv`` and cuts the channel rows above the lanes. Its S
 ``1g25/constraints``. make writes the patched copies under ``build/1g25`` and runs the 1.0 stage rules on
 them from a tree there, so every stage of the grade is rebuilt when the content of its inputs changes, as for
 1.0.
+
+The compact derivative (release 3.0)
+------------------------------------
+
+Release 3.0 is the function of release 1.3, cycle for cycle, at 1.0625 GHz in a smaller outline:
+304.56 x 203.04 um (61,838 um2) instead of 343.44 x 228.96 um. It is new base layers, built from synthesis.
+For the chip the differences from 1.3 are these:
+
+* The outline and the pins' positions. Every pin keeps its edge, layer and order, and each edge's pins keep
+  their 1.3 spacing as one group, moved so that the group's centre keeps its place along the shorter edge
+  (west pins 4.80 um and east pins 4.94 um south, south pins 19.44 um west; the interface document gives
+  the ranges). The neighbours' buses reach the same pins in the same order and cross nothing.
+* The clock, the SDC files, the port budgets, drivers and loads are those of 1.3. Sign-off puts the mean clock
+  arrival at the registers at 363.0 ps at SS (run cs4; 341.8 ps in 1.3), with the port registers at most
+  30.9 ps from it (14.0 ps in 1.3). A chip that balances its clock to the block's mean arrival must take this
+  figure.
+* The supply pins are the M9 straps at the same x positions as in 1.3 (VDD at 9.16 + 10 k um, VSS at
+  4.16 + 10 k um), over the smaller height. With the chip's bumps on its 45 um grid over the block's origin,
+  44 VDD and 36 VSS source points land on them (55 and 40 in 1.3), and the static drop is 1.15% on VDD and
+  1.65% on VSS (run cs4), with each SRAM at 3 mW beyond its view. At other offsets of the bump grid each net
+  gets between 36 and 70 source points, so a chip that places the block off its bump grid must run the drop
+  again. The last column of VSS bumps falls beyond the east edge, and the outermost straps are fed through the
+  M8 straps.
+* Power on the sustained run is 65.4 mW, leakage 1.31 mW (1.3: 65.2 and 1.27 mW).
+* Everything inside is new: netlist, placement, clock tree, routing and fill. The scan chains keep their ports
+  and their 5,537 flip-flops (693 in chain 7, 692 in the others) in a new order, so scan patterns must be
+  generated again from the derivative's chain table.
+* The derivative holds the full spare set of release 1.2 (539 spares and 66 tie cells in eleven islands,
+  placed again for the outline), all unused. Every row site of the block lies within 80.0 um of a spare of
+  each type (``make compact-spare-reach``), against the 84 um rule.
+* The views come from ``make compact-views``, in ``build/compact/views``, with the same files as 1.3 and a
+  manifest that names the commit.
+
+The derivative's sources are kept as patches on those of 1.3, as the grade's are. Its RTL is the ECO 3
+patched copy with ``compact/rtl.patch`` on top, which is empty. Its stage scripts are the 1.0 scripts with
+``compact/flow.patch`` on top, which sets the outline, the bank and its channels on the M9 straps, the pins
+from ``compact/pins.tsv``, the spare stage with ``compact/spares.tsv``, the M8 straps over the outermost
+straps and the hold margin of the inputs. Its SDC files stand whole in ``compact/constraints``. make writes
+the patched copies under ``build/compact`` and runs the 1.0 stage rules on them from a tree there.
 
 Changes from release 1.2
 ------------------------

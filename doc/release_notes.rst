@@ -11,8 +11,54 @@ release grade and change                   built from record                    
 1.1     ECO 1, minimum peak height         7e17b4d    7ac373d                   s11
 1.2     ECO 2, spare cells                 c1160e1    f3f26aa                   s13
 1.3     ECO 3, second peak in metal only   9693faf    f8caed6                   s14
-2.0     1.25 GHz grade of 1.3              377fc9d    the commit of these notes s15, s15b
+2.0     1.25 GHz grade of 1.3              377fc9d    2e12521                   s15, s15b
+3.0     compact derivative of 1.3          6f56a31    the commit of these notes s16
 ======= ================================== ========== ========================= ==========
+
+Version 3.0
+-----------
+
+Built and signed off from commit 6f56a31 (run s16: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout, which checks the free space first, rebuilds 1.0 to 1.3 and the 1.25 GHz grade, builds the compact
+derivative from synthesis, runs the project's checks and views of all six, and signs off all six in one run).
+The commits after 6f56a31 add run records and documents, and change nothing that the release builds.
+
+Inanga-HDN 3.0 is the compact derivative of release 1.3: the same function, cycle for cycle, at the same
+clock and budgets, in an outline of 304.56 x 203.04 um, 78.6% of 1.3's. Its RTL is that of 1.3. The flow is
+that of 1.0 with the bank's channels set on the M9 straps, the pins moved along their edges in their 1.3
+order, the spare islands of 1.2 placed again for the outline, and the input ports' hold repaired with a wider
+margin on the routed block.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, 30 checks passed, 4 not applicable
+outline                                  304.56 x 203.04 um (61,838 um2)
+setup at SS, func / shift                +17.8 ps / +502.1 ps
+hold at FF, both modes                   +4.6 ps
+static drop, VDD / VSS                   1.15% / 1.65%
+SRAM read data to lane operand           +438.1 ps (estimate)
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              25,145 / 37,894, and 605 spare and tie cells (none in use)
+utilization, placed / routed             59.1% / 60.67%
+SLVT share                               18.71%
+power on the sustained run               65.4 mW (1.3: 65.2 mW), leakage 1.31 mW (1.3: 1.27 mW)
+wire length                              520,220 um (1.3: 445,597 um)
+scan chains                              one of 693 flops and seven of 692, new order
+======================================== ============================================
+
+Changes for integration (doc/integration.rst, The compact derivative): the outline and the pins' positions
+along their edges, the bump points over the smaller die, the new netlist, SPEF, DEF, timing views and GDS, and
+a new scan chain order, so scan patterns must be generated again. Ports, edges, pin order, clock, SDC and
+budgets are those of 1.3.
+
+Open items of 3.0:
+
+* Hold at FF keeps 4.6 ps, against 8.5 ps in 1.3. On one scan input sign-off read 13 ps less than the flow,
+  so the flow now keeps 15 ps on the inputs.
+* The clock skew is 90.8 ps (sign-off), nearly twice 1.3's, and the filtered stream's registers arrive
+  28.8 ps before the mean on the project's clock check, against its 30 ps limit.
+* The drop assumes the chip's bump grid on the block's origin.
 
 Version 2.0
 -----------

@@ -94,8 +94,9 @@ Attempt 3: lane strip on a strap, spare island lower (runs c3 and cs3)
 SRAM 0 moved 0.864 um east, to 31.10 um, so that its lane strip's rows end just west of the VDD strap. The grid
 stage's row check covers the lane strip too, and failed on c2's grid (a point 5.18 um from a VDD stack). The
 third channel's spare island moved from y = 160 to 140 um. ``make compact-spare-reach`` measures the reach
-from every row site (120,712 sites). It failed on c2 (worst 88.0 um, for XOR2) and passes on c3 (worst
-78.6 um).
+from every row site (120,712 sites). It failed on c2 (worst 88.0 um, for XOR2) and passes on c4 (worst
+80.0 um, for BUF, at the block's north-east corner; the spare check from the placed logic cells gives 75.4 um).
+The commit of c3 quotes 78.6 um, which is the clock gate's figure alone.
 
 c3 routed with WNS +16.3 ps and hold +5.4 ps, and every project check passed. Its sign-off cs3 failed one hold
 path:
