@@ -133,6 +133,26 @@ stage's DEF: the band under the bank and the foot of the side strips carry the m
 stay clear. 56 of the 86 gcells over the adjusted capacity lie in the band, 26 at the foot of the side strips
 and 4 above the band, none more than 2 tracks over and none over the real capacity.
 
+Attempts at a glance
+--------------------
+
+Global-route figures are the global-route stage's own, after its repair. Every run had no overflow.
+
+====== ============================= ========= ========= ======== ======== ============================== ===================================
+run    change                        GRT WNS   gcells    final    hold FF  sign-off                       what limited it
+                                     (ps)      over adj. WNS (ps) (ps)
+====== ============================= ========= ========= ======== ======== ============================== ===================================
+c0     1.0 floorplan fitted (base)   +18.7     84        (not     (not     (not run)                      nothing; a measurement
+                                                         routed)  routed)
+c1     channels on the straps, pins, +21.7     88        +27.4    +7.4     cs1: 30 passed, record open;   VSS strap at 294.16 um joined to
+       spares, west share 0.8                                              VSS 2.87%                      no M8 strap
+c2     M8 straps over the outermost  +21.7     88        +27.4    +7.4     cs2: 30 passed, record open;   review: spare reach 88 um at a
+       M9 straps                                                           VSS 1.63%                      channel mouth, lane strip 9 um
+c3     lane strip on a strap, third  +16.4     86        +16.3    +5.4     cs3: hold -2.5 ps (scan_in[2]) sign-off reads port hold 13 ps
+       channel's island lower                                                                             worse than the flow
+c4     inputs' hold with 15 ps more  +16.4     86        +16.3    +5.4     cs4: 30 passed, record open    nothing; release 3.0
+====== ============================= ========= ========= ======== ======== ============================== ===================================
+
 Path classes
 ------------
 

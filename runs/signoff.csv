@@ -29,6 +29,21 @@ inanga_hdn_1g25,setup_slack_ns,0.030493
 inanga_hdn_1g25,synth_cells,27338
 inanga_hdn_1g25,timed_endpoints,23278
 inanga_hdn_1g25,wire_length_um,445970
+inanga_hdn_compact,bench_histogram_interval_cycles,33
+inanga_hdn_compact,bench_latency_cycles,18
+inanga_hdn_compact,cell_area_um2,5549.02
+inanga_hdn_compact,core_area_um2,59663.7
+inanga_hdn_compact,die_area_um2,61837.9
+inanga_hdn_compact,excepted_endpoints,4
+inanga_hdn_compact,exceptions,6
+inanga_hdn_compact,hold_slack_ns,0.004585
+inanga_hdn_compact,max_delays_ns,0.941176
+inanga_hdn_compact,period_ns,0.941176
+inanga_hdn_compact,power_mw,65.3809
+inanga_hdn_compact,setup_slack_ns,0.017826
+inanga_hdn_compact,synth_cells,25145
+inanga_hdn_compact,timed_endpoints,23278
+inanga_hdn_compact,wire_length_um,520220
 inanga_hdn_eco1,bench_histogram_interval_cycles,33
 inanga_hdn_eco1,bench_latency_cycles,18
 inanga_hdn_eco1,cell_area_um2,4977.89
