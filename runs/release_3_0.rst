@@ -105,7 +105,7 @@ in the channel mouths, the band under the bank, and the pins low on the west and
 of the south edge.
 
 CI passed on the release commit from a clean clone with an empty home folder (run ci12, 16 min 20 s, beside
-the sign-offs' builds).
+the sign-offs' builds), and on the record commit 0df0f8e (run ci13, 17 min 26 s).
 
 What the release run did not cover: the fault checks and the mutant proofs of the earlier levels ran as in
 their own releases; the SRAM paths rest on a typical view; the drop assumes the chip's bump grid on the block's

@@ -71,3 +71,4 @@ c4,2026-12-21,compact attempt 4: input ports' hold repaired with 15 ps more marg
 cs4,2026-12-21,whole sign-off of c4: 30 passed; record failed (no row yet); drop 1.15% VDD and 1.65% VSS; power 65.4 mW,sign-off,17.8,0.0,4.6,0,0,5549.0,38499,60.67,438.1,compact.rst
 ci12,2026-12-21,commit 6f56a31 (release 3.0 commit) from a clean clone (CI; 16 min 20 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_0.rst
 s16,2026-12-21,release 3.0: make signoff --record from a clean checkout of 6f56a31 (172 min 35 s); all six sign-offs PASS in one run,sign-off,17.8,0.0,4.6,0,0,5549.0,38499,60.67,438.1,release_3_0.rst
+ci13,2026-12-21,commit 0df0f8e (release 3.0 record) from a clean clone (CI; 17 min 26 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_0.rst

@@ -160,9 +160,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on the compact derivative's design.
 For 1.0, the grade and the derivative it then runs the flow through placement with its constraint, macro
 and supply checks, the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs) and early sign-off of the
-placed DEF, and for the derivative the channel rows against the supply straps. On the release commit of 3.0
-it took 16 min 20 s in a clean clone, beside the release run (run ci12); the derivative's part adds about
-3 minutes to the 13 to 14 minutes of 2.0. The patched design of 1.1 is also that of 1.2.
+placed DEF, and for the derivative the channel rows against the supply straps. In a clean clone it took
+16 min 20 s on the release commit of 3.0, beside the release run (run ci12), and 17 min 26 s on its record
+commit (run ci13); the derivative's part adds 3 to 4 minutes to the 13 to 14 minutes of 2.0. The patched design of 1.1 is also that of 1.2.
 
 `make signoff` first checks that the disk has the 70 GB that the six sign-offs' fault checks need (`make
 check-space`, shown failing by `make test-check-space`). It then builds the 1.0 routed block from synthesis,
