@@ -1,0 +1,130 @@
+# The low-power derivative (release 3.1): the compact derivative with each SRAM's clock gated by its chip enable.
+# Its RTL is the compact derivative's copy with lp/rtl.patch on top, and its bench the locked bench with
+# lp/bench.patch, which only adds lines. Its stage scripts are the 1.0 scripts with compact/flow.patch and then
+# lp/flow.patch on top, run by the 1.0 make rules from a tree of its own.
+
+LP_DIR := build/lp
+LP_SRC := $(LP_DIR)/src
+LP_FLOW := $(LP_DIR)/flow
+LP_TREE := $(LP_DIR)/tree
+LP_FINAL := $(LP_FLOW)/final
+LP_CHECKS := $(LP_DIR)/checks
+LP_VIEWS := $(LP_DIR)/views
+LP_VIEWS_CHECK := $(LP_DIR)/views_check
+LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+LP_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp design.json doc
+
+.PHONY: lp-src lp-tree lp-synth lp-place lp-cts lp-global-route lp-route lp-finish lp-measure lp-fourstate
+
+# Patched copy of the compact derivative's RTL and bench, replaced only if it differs
+lp-src: compact-src
+	@mkdir -p $(LP_SRC) && fresh=$$(mktemp -d $(LP_DIR)/src.XXXXXX) && cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $$fresh/ \
+		&& patch -p1 -s -d $$fresh < lp/rtl.patch \
+		&& if [ -s lp/bench.patch ]; then patch -p1 -s -d $$fresh < lp/bench.patch; fi \
+		&& if diff -r -q $$fresh $(LP_SRC) > /dev/null 2>&1; then rm -rf $$fresh; \
+		else rm -rf $(LP_SRC) && mv $$fresh $(LP_SRC); fi
+
+# Stage scripts with both patches, and links to the rest; build/flow is the derivative's flow folder
+lp-tree:
+	@mkdir -p $(LP_FLOW) && fresh=$$(mktemp -d $(LP_DIR)/flow_scripts.XXXXXX) && cp -r flow/. $$fresh/ \
+		&& patch -p2 -s -d $$fresh < compact/flow.patch \
+		&& if [ -s lp/flow.patch ]; then patch -p2 -s -d $$fresh < lp/flow.patch; fi \
+		&& mkdir -p $(LP_TREE)/build && rm -rf $(LP_TREE)/flow && mv $$fresh $(LP_TREE)/flow
+	@for entry in $(LP_LINKS); do ln -sfn $(abspath $$entry) $(LP_TREE)/$$entry; done
+	@rm -rf $(LP_TREE)/scripts && cp -r scripts $(LP_TREE)/scripts
+	@ln -sfn $(abspath lp/constraints) $(LP_TREE)/constraints
+	@ln -sfn $(abspath $(LP_SRC)/rtl) $(LP_TREE)/rtl && ln -sfn $(abspath $(LP_SRC)/tb) $(LP_TREE)/tb
+	@ln -sfn $(abspath $(LP_FLOW)) $(LP_TREE)/build/flow
+
+# A 1.0 make target, run in the derivative's tree on its sources, with the compact derivative's spare plan and
+# pin table
+LP_SETUP_EXTRA := flow/spares.tcl compact/spares.tsv compact/pins.tsv
+LP_MAKE = $(MAKE) --no-print-directory -C $(LP_TREE) THREADS=$(THREADS) SOURCES='$(abspath $(LP_SOURCES))' \
+	SETUP='flow/settings.tcl flow/setup.tcl tools/hooks/layout_options.tcl $(LP_SETUP_EXTRA)'
+
+lp-synth: lp-src lp-tree
+	$(LP_MAKE) synth
+
+lp-place: lp-src lp-tree
+	$(LP_MAKE) place
+
+lp-cts: lp-src lp-tree
+	$(LP_MAKE) cts
+
+lp-global-route: lp-src lp-tree
+	$(LP_MAKE) global_route
+
+lp-route: lp-src lp-tree
+	$(LP_MAKE) route
+
+lp-finish: lp-src lp-tree
+	$(LP_MAKE) finish
+
+# Worst path of each class at the end of global routing, on routes made again, and the pictures of the placement
+lp-measure: lp-global-route
+	@mkdir -p $(LP_CHECKS)
+	cd $(LP_TREE) && CLASS_DB=build/flow/7_global_route.odb CLASS_TREE_BUILT=1 CLASS_GLOBAL_ROUTE=1 \
+		CLASS_OUT=$(abspath $(LP_CHECKS))/path_classes_grt.tsv $(PNR_CMD) $(abspath 1g25/path_classes.tcl) \
+		> $(abspath $(LP_CHECKS))/path_classes_grt.log 2>&1 || { tail -5 $(abspath $(LP_CHECKS))/path_classes_grt.log; exit 1; }
+	cd $(LP_TREE) && PICTURE_DEF=build/flow/5_place.def PICTURE_PNG=$(abspath $(LP_CHECKS))/placed.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+		> $(abspath $(LP_CHECKS))/placed.log 2>&1 || { tail -5 $(abspath $(LP_CHECKS))/placed.log; exit 1; }
+	@grep -h '^FIGURE' $(LP_FLOW)/global_route.log
+	@column -t -s '	' $(LP_CHECKS)/path_classes_grt.tsv | cut -c1-110
+
+# Four-state run of the derivative's RTL
+lp-fourstate: private SOURCES = $(LP_SOURCES)
+lp-fourstate: lp-src
+	$(FOURSTATE_CMD)
+
+.PHONY: lp-classes lp-check-spares lp-checks lp-equivalence lp-views lp-signoff lp-channels lp-spare-reach lp-room
+
+# Worst path of each class on the routed block, extracted
+lp-classes: lp-finish
+	@mkdir -p $(LP_CHECKS)
+	cd $(LP_TREE) && CLASS_DB=build/flow/9_final.odb CLASS_TREE_BUILT=1 CLASS_SPEF=build/flow/final/inanga_hdn.spef \
+		CLASS_OUT=$(abspath $(LP_CHECKS))/path_classes.tsv $(PNR_CMD) $(abspath 1g25/path_classes.tcl) \
+		> $(abspath $(LP_CHECKS))/path_classes.log 2>&1 || { tail -5 $(abspath $(LP_CHECKS))/path_classes.log; exit 1; }
+	@column -t -s '	' $(LP_CHECKS)/path_classes.tsv | cut -c1-110
+
+# Spares of the compact derivative's plan on the routed block
+lp-check-spares:
+	@mkdir -p $(LP_CHECKS)
+	@python3 scripts/check_spares.py --plan compact/spares.tsv --def $(LP_FINAL)/inanga_hdn.def \
+		--netlist $(LP_FINAL)/inanga_hdn.v --chains $(LP_FINAL)/scan_chains.tsv \
+		$(foreach lef,$(SPARES_LEFS),--lef $(lef)) --list $(LP_FINAL)/inanga_hdn_spares.tsv \
+		> $(LP_CHECKS)/spares.log 2>&1; status=$$?; \
+		cat $(LP_CHECKS)/spares.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^CHECK SPARES PASS' $(LP_CHECKS)/spares.log; then exit 1; fi
+
+lp-channels:
+	@mkdir -p $(LP_CHECKS)
+	cd $(LP_TREE) && CHECK_DEF=$(abspath $(LP_FLOW)/3_pdn.def) $(OPENROAD) -no_splash -exit $(abspath compact/check_channels.tcl) \
+		> $(abspath $(LP_CHECKS))/channels.log 2>&1 || { grep -h 'channel\|Error' $(abspath $(LP_CHECKS))/channels.log; exit 1; }
+	cd $(LP_TREE) && CHECK_DEF=$(abspath $(LP_FINAL)/inanga_hdn.def) $(OPENROAD) -no_splash -exit $(abspath compact/check_channels.tcl) \
+		>> $(abspath $(LP_CHECKS))/channels.log 2>&1 || { grep -h 'channel\|Error' $(abspath $(LP_CHECKS))/channels.log; exit 1; }
+	@grep -h '^channel rows' $(LP_CHECKS)/channels.log
+
+lp-spare-reach:
+	@mkdir -p $(LP_CHECKS)
+	python3 compact/spare_reach.py --plan compact/spares.tsv --def $(LP_FINAL)/inanga_hdn.def \
+		$(addprefix --lef ,$(COMPACT_LEFS)) > $(LP_CHECKS)/spare_reach.log 2>&1; status=$$?; \
+		cat $(LP_CHECKS)/spare_reach.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^SPARE REACH PASS' $(LP_CHECKS)/spare_reach.log; then exit 1; fi
+
+lp-room:
+	@mkdir -p $(LP_CHECKS)
+	python3 compact/room.py $(LP_FLOW)/5_place.def $(addprefix --lef ,$(COMPACT_LEFS)) > $(LP_CHECKS)/room_place.txt
+	python3 compact/room.py $(LP_FINAL)/inanga_hdn.def $(addprefix --lef ,$(COMPACT_LEFS)) > $(LP_CHECKS)/room_final.txt
+	@cat $(LP_CHECKS)/room_place.txt $(LP_CHECKS)/room_final.txt
+
+# Equivalence of the derivative's final routed netlist with its RTL
+lp-equivalence: lp-finish
+	$(LP_MAKE) equivalence-final
+
+# Whole sign-off of the derivative, into its own folder
+LP_SIGNOFF_OUT := build/signoff_lp
+lp-signoff: lp-finish
+	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_lp.toml --out $(LP_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		> $(LP_FLOW)/signoff.log 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(LP_FLOW)/signoff.log; exit $$status
