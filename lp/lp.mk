@@ -128,3 +128,30 @@ lp-signoff: lp-finish
 	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_lp.toml --out $(LP_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		> $(LP_FLOW)/signoff.log 2>&1; status=$$?; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(LP_FLOW)/signoff.log; exit $$status
+
+# Each SRAM clock pin behind its own gate and repeater chain, with the slew at every pin: after the tree stage
+# on placement estimates, and on the routed block with its extraction
+.PHONY: lp-sram-clocks test-lp-sram-clocks
+LP_SRAM_CLOCK_CHECK = cd $(LP_TREE) && CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_OUT=$(abspath $(3)) $(PNR_CMD) $(abspath lp/check_sram_clocks.tcl)
+lp-sram-clocks:
+	@mkdir -p $(LP_CHECKS)
+	$(call LP_SRAM_CLOCK_CHECK,build/flow/6_cts.odb,,$(LP_CHECKS)/sram_clocks_cts.tsv) > $(abspath $(LP_CHECKS))/sram_clocks_cts.log 2>&1 \
+		|| { tail -11 $(LP_CHECKS)/sram_clocks_cts.log; exit 1; }
+	$(call LP_SRAM_CLOCK_CHECK,build/flow/9_final.odb,build/flow/final/inanga_hdn.spef,$(LP_CHECKS)/sram_clocks_final.tsv) \
+		> $(abspath $(LP_CHECKS))/sram_clocks_final.log 2>&1 || { tail -11 $(LP_CHECKS)/sram_clocks_final.log; exit 1; }
+	@tail -1 $(LP_CHECKS)/sram_clocks_cts.log; column -t -s '	' $(LP_CHECKS)/sram_clocks_cts.tsv
+	@tail -1 $(LP_CHECKS)/sram_clocks_final.log; column -t -s '	' $(LP_CHECKS)/sram_clocks_final.tsv
+
+# The check must fail on the tree stage's database with SRAM (1, 1) hung on the ungated tree
+test-lp-sram-clocks:
+	@mkdir -p $(LP_CHECKS)
+	cd $(LP_TREE) && SPOIL_DB=build/flow/6_cts.odb SPOIL_OUT=$(abspath $(LP_CHECKS))/ungated_sram.odb $(PNR_CMD) \
+		$(abspath lp/spoil_sram_clock.tcl) > $(abspath $(LP_CHECKS))/ungated_sram.log 2>&1 || { tail -5 $(LP_CHECKS)/ungated_sram.log; exit 1; }
+	@if ( $(call LP_SRAM_CLOCK_CHECK,$(abspath $(LP_CHECKS))/ungated_sram.odb,,$(LP_CHECKS)/bad_sram_clocks.tsv) ) \
+		> $(LP_CHECKS)/bad_sram_clocks.log 2>&1; then \
+		echo "the SRAM clock check passed an SRAM on the ungated tree"; exit 1; \
+	elif grep -q '^SRAM CLOCKS FAIL' $(LP_CHECKS)/bad_sram_clocks.log; then \
+		grep -h 'u_sram_1_1\|^SRAM CLOCKS' $(LP_CHECKS)/bad_sram_clocks.log; echo "the SRAM clock check failed the ungated SRAM, as it must"; \
+	else \
+		tail -3 $(LP_CHECKS)/bad_sram_clocks.log; echo "the SRAM clock check failed for another reason"; exit 1; \
+	fi
