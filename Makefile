@@ -8,6 +8,7 @@ include checks.mk
 include views.mk
 include tools/mutant_proof.mk
 include tools/mutant_proof_flat.mk
+include tools/lp_proof.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
