@@ -155,3 +155,34 @@ test-lp-sram-clocks:
 	else \
 		tail -3 $(LP_CHECKS)/bad_sram_clocks.log; echo "the SRAM clock check failed for another reason"; exit 1; \
 	fi
+
+# The project's own checks on the derivative, as for the compact derivative, with the SRAM clocks, the proof of
+# the changed unit, the bench patch and the bench's clock assertions. All run; the target fails if any failed.
+.PHONY: lp-checks
+lp-checks: lp-finish
+	@status=0; \
+	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate; do \
+		$(LP_MAKE) $$check || status=1; \
+	done; \
+	for check in lp-check-spares lp-channels lp-spare-reach lp-room lp-classes lp-sram-clocks lp-proof \
+		lp-bench-patch lp-clock-checks; do \
+		$(MAKE) --no-print-directory -o lp-finish $$check || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of the derivative with its list of spares, read back and proved as for the compact derivative
+lp-views: lp-finish
+	@rm -rf $(LP_VIEWS) && mkdir -p $(LP_VIEWS)
+	cp $(addprefix $(LP_FINAL)/,$(VIEWS_FILES)) $(LP_VIEWS)/
+	cd $(LP_TREE) && $(call VIEW_SDC_CMD,func,$(abspath $(LP_VIEWS))/inanga_hdn_func.sdc)
+	cd $(LP_TREE) && $(call VIEW_SDC_CMD,shift,$(abspath $(LP_VIEWS))/inanga_hdn_shift.sdc)
+	tclsh flow/views_chains.tcl $(LP_FINAL)/scan_chains.tsv $(LP_FINAL)/scan_chains.txt \
+		$(LP_VIEWS)/inanga_hdn_scan_chains.tsv
+	@$(MAKE) --no-print-directory -o lp-finish lp-check-spares
+	cp $(LP_FINAL)/inanga_hdn_spares.tsv $(LP_VIEWS)/
+	@$(MAKE) --no-print-directory check-views VIEWS_DIR=$(LP_VIEWS) VIEWS_CHECK_DIR=$(LP_VIEWS_CHECK)
+	cp $(LP_CHECKS)/spares.log $(LP_VIEWS_CHECK)/
+	@$(MAKE) --no-print-directory -o lp-finish lp-equivalence
+	tclsh flow/views_manifest.tcl $(LP_VIEWS) $(LP_VIEWS_CHECK) \
+		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
+		$(ASAP7_PLATFORM)/rcx_patterns.rules lp-views lp-equivalence "the derivative's RTL" lp-check-spares
