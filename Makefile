@@ -15,6 +15,7 @@ include eco3/eco3.mk
 include 1g25/1g25.mk
 include compact/compact.mk
 include lp/lp.mk
+include lp/bench.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them

@@ -20,7 +20,7 @@ LP_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 
 lp-src: compact-src
 	@mkdir -p $(LP_SRC) && fresh=$$(mktemp -d $(LP_DIR)/src.XXXXXX) && cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $$fresh/ \
 		&& patch -p1 -s -d $$fresh < lp/rtl.patch \
-		&& if [ -s lp/bench.patch ]; then patch -p1 -s -d $$fresh < lp/bench.patch; fi \
+		&& if [ -s lp/bench.patch ]; then patch -p1 -F0 -s -d $$fresh < lp/bench.patch; fi \
 		&& if diff -r -q $$fresh $(LP_SRC) > /dev/null 2>&1; then rm -rf $$fresh; \
 		else rm -rf $(LP_SRC) && mv $$fresh $(LP_SRC); fi
 
