@@ -186,3 +186,5 @@ lp-views: lp-finish
 	tclsh flow/views_manifest.tcl $(LP_VIEWS) $(LP_VIEWS_CHECK) \
 		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
 		$(ASAP7_PLATFORM)/rcx_patterns.rules lp-views lp-equivalence "the derivative's RTL" lp-check-spares
+
+include lp/congestion.mk lp/power.mk
