@@ -1,11 +1,12 @@
 # Continuous integration: the bench with its coverage and mutants, for the 1.0 design, for the patched designs
-# of ECO 1 and ECO 3, for the 1.25 GHz grade and for the compact derivative; for 1.0, the grade and the
-# derivative, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and
-# early sign-off of the placed DEF. Coverage runs since the RTL freeze.
+# of ECO 1 and ECO 3, for the 1.25 GHz grade, the compact derivative and the low-power derivative; for 1.0, the
+# grade and both derivatives, the flow through placement with its checks, equivalence of the placed netlist with
+# the RTL, and early sign-off of the placed DEF; for the low-power derivative also the proof of its line buffer,
+# its bench patch and its SRAM clock assertions. Coverage runs since the RTL freeze.
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-grade ci-compact-bench ci-compact
+.PHONY: ci ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-grade ci-compact-bench ci-compact ci-lp-bench ci-lp
 
 ci-bench:
 	signoff run signoff/inanga_hdn.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -43,10 +44,28 @@ ci-compact: compact-src compact-tree
 	$(MAKE) --no-print-directory compact-channels-placed
 	signoff run -j $(THREADS) signoff/inanga_hdn_compact.toml --early $(COMPACT_FLOW)/5_place.def --out $(CI_DIR)/compact_early
 
-ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench
+# The low-power derivative's RTL: its lock, design, bench, coverage and mutants, the proof of its changed unit,
+# its bench patch and the SRAM clock assertions on every run
+ci-lp-bench: lp-src
+	signoff run signoff/inanga_hdn_lp.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lp_bench
+	$(MAKE) --no-print-directory lp-proof
+	$(MAKE) --no-print-directory lp-bench-patch
+	$(MAKE) --no-print-directory lp-clock-checks
+
+# The low-power derivative's flow through placement with its checks, the channel rows, equivalence of its placed
+# netlist with its RTL, and early sign-off of its placed DEF
+ci-lp: lp-src lp-tree
+	$(LP_MAKE) ci-flow
+	$(LP_MAKE) equivalence
+	$(LP_MAKE) check-floorplan
+	$(MAKE) --no-print-directory lp-channels-placed
+	signoff run -j $(THREADS) signoff/inanga_hdn_lp.toml --early $(LP_FLOW)/5_place.def --out $(CI_DIR)/lp_early
+
+ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench ci-lp-bench
 	$(MAKE) ci-flow test-ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) early
 	$(MAKE) ci-grade
 	$(MAKE) ci-compact
+	$(MAKE) ci-lp

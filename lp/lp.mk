@@ -105,6 +105,14 @@ lp-channels:
 		>> $(abspath $(LP_CHECKS))/channels.log 2>&1 || { grep -h 'channel\|Error' $(abspath $(LP_CHECKS))/channels.log; exit 1; }
 	@grep -h '^channel rows' $(LP_CHECKS)/channels.log
 
+# The channel check on the grid stage's DEF alone, for CI
+.PHONY: lp-channels-placed
+lp-channels-placed:
+	@mkdir -p $(LP_CHECKS)
+	cd $(LP_TREE) && CHECK_DEF=$(abspath $(LP_FLOW)/3_pdn.def) $(OPENROAD) -no_splash -exit $(abspath compact/check_channels.tcl) \
+		> $(abspath $(LP_CHECKS))/channels.log 2>&1 || { grep -h 'channel\|Error' $(abspath $(LP_CHECKS))/channels.log; exit 1; }
+	@grep -h '^channel rows' $(LP_CHECKS)/channels.log
+
 lp-spare-reach:
 	@mkdir -p $(LP_CHECKS)
 	python3 compact/spare_reach.py --plan compact/spares.tsv --def $(LP_FINAL)/inanga_hdn.def \
