@@ -195,4 +195,4 @@ lp-views: lp-finish
 		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
 		$(ASAP7_PLATFORM)/rcx_patterns.rules lp-views lp-equivalence "the derivative's RTL" lp-check-spares
 
-include lp/congestion.mk lp/power.mk
+include lp/congestion.mk lp/power.mk lp/causes.mk
