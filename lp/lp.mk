@@ -144,9 +144,9 @@ LP_SRAM_CLOCK_CHECK = cd $(LP_TREE) && CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_OUT=$
 lp-sram-clocks:
 	@mkdir -p $(LP_CHECKS)
 	$(call LP_SRAM_CLOCK_CHECK,build/flow/6_cts.odb,,$(LP_CHECKS)/sram_clocks_cts.tsv) > $(abspath $(LP_CHECKS))/sram_clocks_cts.log 2>&1 \
-		|| { tail -11 $(LP_CHECKS)/sram_clocks_cts.log; exit 1; }
+		|| { tail -11 $(abspath $(LP_CHECKS))/sram_clocks_cts.log; exit 1; }
 	$(call LP_SRAM_CLOCK_CHECK,build/flow/9_final.odb,build/flow/final/inanga_hdn.spef,$(LP_CHECKS)/sram_clocks_final.tsv) \
-		> $(abspath $(LP_CHECKS))/sram_clocks_final.log 2>&1 || { tail -11 $(LP_CHECKS)/sram_clocks_final.log; exit 1; }
+		> $(abspath $(LP_CHECKS))/sram_clocks_final.log 2>&1 || { tail -11 $(abspath $(LP_CHECKS))/sram_clocks_final.log; exit 1; }
 	@tail -1 $(LP_CHECKS)/sram_clocks_cts.log; column -t -s '	' $(LP_CHECKS)/sram_clocks_cts.tsv
 	@tail -1 $(LP_CHECKS)/sram_clocks_final.log; column -t -s '	' $(LP_CHECKS)/sram_clocks_final.tsv
 
