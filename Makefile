@@ -103,22 +103,23 @@ test-check-clock: cts
 		grep '^FAIL' $(FLOW_DIR)/bad_clock.log; echo "check_clock failed the bad input, as it must"; \
 	fi
 
-# Everything from synthesis to the hand-off views of releases 1.0 to 1.3, of the 1.25 GHz grade (release 2.0)
-# and of the compact derivative (release 3.0), the project's own checks of each, then the six sign-offs, one
-# whole sign-off at a time, after a check that the disk holds what they need. The checks run first because
-# the sign-offs' fault checks patch the sources and the patched copies in place, which the four-state runs and
-# the proofs read. All of them run; the target fails if any of them failed.
+# Everything from synthesis to the hand-off views of releases 1.0 to 1.3, of the 1.25 GHz grade (release 2.0),
+# the compact derivative (release 3.0) and the low-power derivative (release 3.1), the project's own checks of
+# each, then the seven sign-offs, one whole sign-off at a time, after a check that the disk holds what they
+# need, and last the power of releases 3.0 and 3.1 on the sensor-rate run with the power targets. The checks
+# run first because the sign-offs' fault checks patch the sources and the patched copies in place, which the
+# four-state runs and the proofs read. All of them run; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish compact-finish
+signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish compact-finish lp-finish
 	@status=0; \
 	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views \
 		eco-checks eco-fourstate eco-views eco2-checks eco2-views eco3-checks eco3-fourstate eco3-views \
-		grade-checks grade-views compact-checks compact-views; do \
+		grade-checks grade-views compact-checks compact-views lp-checks lp-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	echo "Sign-offs of 1.0, 1.1, 1.2, 1.3, 2.0 and 3.0:"; \
+	echo "Sign-offs of 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 and 3.1:"; \
 	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory -o eco-finish eco-signoff || status=1; \
@@ -126,12 +127,15 @@ signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-
 	$(MAKE) --no-print-directory -o eco3-finish -o eco3-synth eco3-signoff || status=1; \
 	$(MAKE) --no-print-directory -o grade-finish grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -o compact-finish compact-signoff || status=1; \
+	$(MAKE) --no-print-directory -o lp-finish lp-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-sensor-power || status=1; \
+	$(MAKE) --no-print-directory lp-power-targets || status=1; \
 	exit $$status
 
 # Free space for the release run, checked before anything is built. Each sign-off's fault checks plant their
-# patches in a copy of the checkout, build folder included, so the disk must hold the build folder of all six
-# levels (about 30 GB by the last sign-off) twice over, with room to spare.
-SIGNOFF_FREE_GB := 70
+# patches in a copy of the checkout, build folder included, so the disk must hold the build folder of all seven
+# levels (about 35 GB by the last sign-off) twice over, with room to spare.
+SIGNOFF_FREE_GB := 80
 .PHONY: check-space test-check-space
 check-space:
 	@mkdir -p $(FLOW_DIR)

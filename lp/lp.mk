@@ -196,3 +196,45 @@ lp-views: lp-finish
 		$(ASAP7_PLATFORM)/rcx_patterns.rules lp-views lp-equivalence "the derivative's RTL" lp-check-spares
 
 include lp/congestion.mk lp/power.mk lp/causes.mk
+
+# Power on the sensor-rate run, from sign-off's power check alone, on release 3.0's layout and on this one
+LP_SENSOR_BASE_OUT := build/power_compact_sensor
+LP_SENSOR_OUT := build/power_lp_sensor
+.PHONY: lp-sensor-power lp-power-targets test-lp-power-targets
+lp-sensor-power: lp-src
+	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_compact_sensor.toml --only power --out $(LP_SENSOR_BASE_OUT) \
+		> $(LP_DIR)/power_compact_sensor.log 2>&1
+	@grep -q '^PASS  power' $(LP_DIR)/power_compact_sensor.log || { tail -5 $(LP_DIR)/power_compact_sensor.log; exit 1; }
+	$(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn_lp.toml --only power -D workload="test=workload +sensor_rate" \
+		--out $(LP_SENSOR_OUT) > $(LP_DIR)/power_lp_sensor.log 2>&1
+	@grep -q '^PASS  power' $(LP_DIR)/power_lp_sensor.log || { tail -5 $(LP_DIR)/power_lp_sensor.log; exit 1; }
+	@grep -h '^figures' $(LP_DIR)/power_compact_sensor.log $(LP_DIR)/power_lp_sensor.log
+
+# Power tables of both runs on both layouts, with the counted SRAM clock edges, and the power targets: on the
+# sensor-rate run the SRAMs with their gates and chains fall by at least 80% of what the idle edges predict and
+# the total is at least 10% lower; on the sustained run the total is not higher. The sustained run's power
+# comes from each level's whole sign-off.
+LP_POWER_BASE ?= $(COMPACT_SIGNOFF_OUT)
+LP_POWER_SUSTAINED ?= $(LP_SIGNOFF_OUT)
+lp-power-targets:
+	@mkdir -p $(LP_CHECKS)
+	python3 lp/power_tables.py release_3.0=$(LP_POWER_BASE) release_3.1=$(LP_POWER_SUSTAINED) --edges lp/sram_edges.tsv \
+		--workload test=workload --tsv $(LP_CHECKS)/power_sustained$(LP_POWER_SUFFIX).tsv \
+		> $(LP_CHECKS)/power_sustained$(LP_POWER_SUFFIX).rst
+	python3 lp/power_tables.py release_3.0=$(LP_SENSOR_BASE_OUT) release_3.1=$(LP_SENSOR_OUT) --edges lp/sram_edges.tsv \
+		--workload test=workload,sensor_rate --tsv $(LP_CHECKS)/power_sensor$(LP_POWER_SUFFIX).tsv \
+		> $(LP_CHECKS)/power_sensor$(LP_POWER_SUFFIX).rst
+	python3 lp/power_targets.py $(LP_CHECKS)/power_sustained$(LP_POWER_SUFFIX).tsv \
+		$(LP_CHECKS)/power_sensor$(LP_POWER_SUFFIX).tsv release_3.0 release_3.1
+
+# The targets must fail with the two layouts' power folders taken the other way round
+test-lp-power-targets:
+	@if $(MAKE) --no-print-directory lp-power-targets LP_POWER_SUFFIX=_swapped \
+		LP_POWER_BASE=$(LP_POWER_SUSTAINED) LP_POWER_SUSTAINED=$(LP_POWER_BASE) \
+		LP_SENSOR_BASE_OUT=$(LP_SENSOR_OUT) LP_SENSOR_OUT=$(LP_SENSOR_BASE_OUT) > $(LP_CHECKS)/bad_power_targets.log 2>&1; then \
+		echo "the power targets passed with the layouts swapped"; exit 1; \
+	elif grep -q '^POWER TARGETS FAIL' $(LP_CHECKS)/bad_power_targets.log; then \
+		grep -h '^FAIL' $(LP_CHECKS)/bad_power_targets.log; echo "the power targets failed the swapped layouts, as they must"; \
+	else \
+		tail -3 $(LP_CHECKS)/bad_power_targets.log; echo "the power targets failed for another reason"; exit 1; \
+	fi
