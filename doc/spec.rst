@@ -926,3 +926,134 @@ so the straps east of x = 274 um are fed only through the M8 straps. Those reach
 straps of their net (in run c1 they did not, and the east strip read 2.87% on VSS). The rows at the core's
 west and east ends lie up to 7.0 um (VDD) and 8.2 um (VSS) from a stack, as in 1.3 (7.0 and 8.0 um); only
 the channels and the lane strip are held to 5 um.
+
+The low-power derivative
+------------------------
+
+The low-power derivative is the compact derivative with each SRAM's clock gated by its own chip enable. In
+the compact derivative every SRAM clock pin toggles in every cycle, and the SRAM view charges 1.345 pJ on each
+clock edge whether the SRAM is enabled or not, which is 2.86 mW for each SRAM at 1.0625 GHz, or 26 mW of the
+block's 65.4 mW in the sustained run. The sensor needs 21.0 M histograms a second from each block (182 columns
+x 240 rows x 16 range gates x 30 frames a second), against 32.2 M at one histogram per 33 cycles, so in about
+35% of the cycles at the sensor's rate no word arrives and no SRAM is read or written. The derivative removes
+the clock edges of those cycles. It is a drop-in for release 3.0 and is release 3.1.
+
+What changes
+~~~~~~~~~~~~
+
+Each of the nine SRAMs gets a clock gate of the library behind the clock-gate wrapper (``hdn_clock_gate``),
+``u_line_buffer.g_sram_clock[k].u_sram_gate``. Its enable is the SRAM's registered chip enable
+(``enable_q[k]``), which is the same flop that drives the SRAM's ``ce_in``, and its test enable is
+``scan_en``. ``enable_q`` changes just after a clock edge and the gate's latch takes it while the clock is
+low, so the gate passes exactly the edges at which the SRAM finds ``ce_in`` high. The change is
+lp/rtl.patch on the compact derivative's RTL, in the line buffer alone.
+
+In a cycle without access the SRAM's read data now holds its last word, where the view of the ungated SRAM
+made it unknown. The line buffer takes read data only in the cycle after an access: the lanes' operand
+registers take it through their select only from the SRAM that was read, and the held headers only from the
+SRAMs whose fetch ran. Data of an idle SRAM does reach the lanes' and-or select and the masked fetch (taps
+outside the image, the SRAM being written, words after a cut), but no register loads it. The project's own
+assertions check both rules in every run (below).
+
+In scan shift ``scan_en`` opens every gate, so each SRAM is clocked in every shift cycle with whatever chip
+enable, write enable and address the chains hold, as in release 1.3. A scan load therefore leaves the SRAMs'
+contents undefined, and the block must be reset after scan test, as before. Closing the gates in shift would
+keep the contents, but it would also leave the gates' enable paths and the SRAMs' input pins untested by
+shift, and no test asks for the contents to survive.
+
+The SRAM view's clock energy does not depend on the chip enable, so the view makes an idle edge cost as much
+as an access. A real macro, whose clock energy falls when it is not enabled, would save less than the figures
+here.
+
+What stays
+~~~~~~~~~~
+
+Everything the chip sees: the function of release 1.3 cycle for cycle (latency 18 cycles, one histogram per
+33 cycles), the ports, the outline of 304.56 x 203.04 um, the pins' shapes and their order on each edge, the
+clock (941.176 ps in mode ``func``, 10 ns in mode ``shift``), the port budgets, the corners, OCV and
+uncertainty, scan shift at 100 MHz with eight chains, signals on M1 to M7, the SLVT ceiling, 3 mW for each
+SRAM in the drop and at most 3% of drop on each rail, and the spare plan of the compact derivative with its
+84 um rule. The 1.3 testbench, its patches and its cases run unchanged. Sign-off's ``[frozen]`` check holds
+the ports, pins, pin order and outline to release 3.0's final DEF.
+
+The sensor-rate run
+~~~~~~~~~~~~~~~~~~~
+
+The power of the derivative is measured at full rate and at the sensor's rate. The full-rate figure comes from
+the sustained run (``+test=workload``), which sign-off also uses for the drop and the bench's goals. The
+sensor-rate run is the same run with ``+sensor_rate``, which paces the workload's packets at the sensor's mean
+rate, 20,966,400 histograms a second or 50.676 cycles a histogram at 941.176 ps. The bench already has the
+twelve runs that sign-off allows, so the pacing is a plusarg added by lp/bench.patch, a patch that only adds
+lines to the locked bench (``make lp-bench-patch`` checks that, and ``make test-lp-bench-patch`` shows the
+check failing on a patch that changes a locked line).
+
+The specification gives only the mean load (Sizes and margins) and allows idle cycles only between packets
+(interface, Packets). We take a line-by-line readout. Each line of W packets is given W histogram periods,
+its packets come back to back as at full rate, and the rest of the line's time is one gap after its last
+packet (about 566 cycles at W = 32). A frame boundary is a line boundary with no extra gap, and the flush
+packets are paced as one more line. Within a line the block then sees the schedule, fetches and windows of
+the full-rate run, and every window that completes after a gap is still checked at latency 18. The run has
+27,687 clock cycles, 9,616 of them in 17 line gaps, and its outputs come 50.71 cycles a histogram apart.
+If the readout spread its idle cycles evenly instead (17 or 18 after each packet), the pipeline would never
+drain, and this run's figure for the logic would be optimistic. The SRAMs' clock edges do not depend on where
+the gaps lie, since every access belongs to a packet.
+
+Only sign-off's power check runs the sensor-rate variant, as its workload, on release 3.0's layout and on
+this one (``make lp-sensor-power``). It must never feed the interval goal, which the bench reads from the
+sustained run.
+
+Clock edges
+~~~~~~~~~~~
+
+The project's assertions (lp/tb, bound into the line buffer, ``make lp-clock-checks``) count each SRAM's
+enabled cycles in every run. In mode ``func`` each gated clock must pulse in every cycle whose chip enable is
+high and in no other, and read data must be taken only in the cycle after a read of that SRAM.
+``make test-lp-clock-checks`` shows them failing on four bad copies of the line buffer, one of which (a gate
+that is always open) no bench run catches. Even at full rate the SRAMs are idle in 16% of the sustained run's
+cycles: taps outside the image are not read, the header slot enables only the written SRAM and its fetches,
+the first W + 1 packets read nothing and flush packets write nothing.
+
+============================ ======= ================== ==========================
+run                          cycles  enabled, SRAMs 0-8 share of the edges left
+============================ ======= ================== ==========================
+sustained (workload)         18,071  14,132 to 16,630   83.8%
+sensor rate                  27,687  the same           54.7%
+============================ ======= ================== ==========================
+
+The expected saving is 2.86 mW for each SRAM times its idle share: 4.17 mW in the sustained run and 11.66 mW
+in the sensor-rate run. The bench's frames are small (two frames of eight 32-pixel lines), so their borders,
+first packets and flushes weigh more than in the sensor's 182 x 240 frames. There, border windows are 1.9% of
+the 43,680 windows and the first and flush packets 0.8% of the packets. At full rate the SRAMs would then be
+idle in about 2.4% of their cycles (header slots 1.3%, border taps 0.6%, first packets 0.4%, flushes under
+0.1%, an estimate from the access plan, not a run). At the sensor's rate 65.1% of the cycles carry a packet,
+so about 36% of the SRAM clock edges go, 9 x 2.86 mW x 0.364 = 9.4 mW of about 62 mW with the allowance of
+3 mW for each SRAM counted.
+
+Layout
+~~~~~~
+
+The derivative is a new set of base layers on the compact derivative's floorplan, grid, channels, pins and
+spare islands. Three changes come from the causes of release 3.0's growth, which ``make lp-causes`` measures
+(run record, Causes in release 3.0), and one from the new gates.
+
+* The weight unit, the peak stage and the egress are no longer held in the side strips. In 3.0 the weight
+  unit's registers were held in the 16 um west strip, its dividers' logic spread over both sides of SRAMs 0
+  and 1, and the worst divider path at placement crossed that pair four times (523 um of way). Placement's
+  repair stalled at -185 ps there, and the global-route stage closed it with 2,043 cells. The egress was
+  stretched over the 9 um east strip. The configuration stays in the west strip.
+* Early leaves of the register tree get a delay buffer. The tree builder balances the branches behind clock
+  gates only coarsely, and whole lanes, the peak stage and the egress's port registers came 35 to 60 ps
+  before the mean. After the register tree, every leaf driver whose registers arrive more than 12 ps before
+  the mean gets a buffer ahead of its input, of the size (BUFx2 to BUFx4) that brings them nearest, and a
+  second one where they are still early.
+* Each SRAM's gate stands at the source end of its repeater chain. The tree stage takes every SRAM clock pin
+  and its gate off the clock, builds the register tree, and hangs the gate on an ungated tree net near the
+  SRAM's lane, with a chain of BUFx8 repeaters from the gate's output to the SRAM's clock pin. Every tap and
+  chain length is timed at the SRAM's pin against the mean arrival at its lane's operand registers. The gate
+  becomes an ICGx3, since the wrapper's ICGx1 would drive the chain's first wire, up to a third of the way
+  to the pin. A repeater drives every SRAM clock pin, because the ICGx1 itself would give about 270 ps of
+  slew into the pin's 25 fF at SS. The gate, the chain and their nets are kept from repair, and the routed
+  block's trim lifts that only while it adds a repeater at the pin. ``make lp-sram-clocks`` checks after the
+  tree stage and on the routed block that every SRAM clock pin is fed through its own gate, enabled by its
+  own ``enable_q`` flop, and a chain, and gives each pin's slew. ``make test-lp-sram-clocks`` shows it
+  failing on an SRAM hung on the ungated tree.
