@@ -587,6 +587,65 @@ layout and its first whole sign-off (runs c1 and cs1).
      - The M8 bridges reach over the outermost M9 straps of their net (VSS 1.63% in run c2's ir check).
      - ``check-floorplan`` grid items; sign-off ir
 
+The low-power derivative
+------------------------
+
+The plan of the low-power derivative (the specification's section on it) was read against the compact
+derivative's tree stage, the SRAM view and the bench's limits before any RTL was written, which gave P1 to P4.
+They concern the flow and the measurement, not the RTL's function, so each is covered by a check of the
+project that is seen to fail on a bad input, or by the power runs, rather than by a fault patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The tree stage cuts the new gate out. It disconnects every SRAM clock pin before the register tree is
+       built and hangs it again through a BUFx8 chain from an ungated tree net, so a gate at the pin would be
+       left driving nothing, CI (which runs the flow only to placement) would stay green, and sign-off would
+       find the netlists different at the SRAM clock pins, or the saving would vanish.
+     - serious
+     - The gate stands at the source end of the chain. The tree stage takes the gate off the clock with its
+       SRAM, hangs the gate on the tap, times the arrival at the SRAM's pin, and keeps the gate, the chain and
+       their nets from repair (specification, the low-power derivative, Layout).
+     - ``make lp-sram-clocks`` after the tree stage and on the routed block, seen failing on an SRAM hung on
+       the ungated tree (``make test-lp-sram-clocks``) and, on layout l3, on a repair buffer in SRAM 5's
+       chain; sign-off equiv and rtl; each SRAM's power on the sensor-rate run against its counted edges
+   * - P2
+     - A gate at the pin can't drive it. The wrapper's ICGx1 into the pin's 25 fF gives about 270 ps of slew
+       and 130 to 145 ps of delay at SS, against sign-off's clock-pin slew limit and the view's 227 ps.
+     - serious
+     - The gate drives the chain, and a BUFx8 repeater drives every SRAM clock pin. The gate is an ICGx3,
+       since it drives the chain's first wire.
+     - the slew at every SRAM clock pin in ``lp-sram-clocks`` after the tree stage and after routing (run
+       record); sign-off clocks and electrical
+   * - P3
+     - The sensor-rate run can't be added as a run. The bench has the twelve runs that sign-off allows, all
+       locked, and an unknown test name ends in BENCH FAIL. Made the workload, the sensor-rate run would judge
+       the drop at lower power and read the interval goal from a slower run.
+     - serious
+     - The sensor-rate variant is a plusarg of the workload run (``+sensor_rate``), added by the level's bench
+       patch, which only adds lines. The level's configuration keeps the sustained run for power, drop and
+       goals, and the sensor-rate power is sign-off's power check run alone with the variant.
+     - ``signoff run --only lock,design,bench`` with twelve runs (CI); ``make lp-bench-patch``, seen failing
+       on a patch that changes a locked line; the variant's power runs on both layouts (``make
+       lp-sensor-power``)
+   * - P4
+     - The bench overstates the saving. Even at full rate its SRAMs are idle in about 16% of the cycles
+       (taps outside the image, header slots, the first W + 1 packets, flush packets), a larger share than in
+       the sensor's 182 x 240 frames. Totals also move with the rebuilt tree.
+     - serious
+     - The saving is taken from the SRAM, gate and chain rows of the power report by instance, against the
+       clock edges counted at each SRAM in each run, and scaled to the sensor's frames; both figures are
+       given.
+     - ``make lp-clock-checks`` (edge counts of every run), ``make lp-power-targets`` (seen failing with the
+       layouts swapped), power by instance on both runs and both layouts in the run record
+
 Noted without a fault
 ---------------------
 

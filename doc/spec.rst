@@ -948,6 +948,12 @@ Each of the nine SRAMs gets a clock gate of the library behind the clock-gate wr
 low, so the gate passes exactly the edges at which the SRAM finds ``ce_in`` high. The change is
 lp/rtl.patch on the compact derivative's RTL, in the line buffer alone.
 
+In the layout the gate's clock comes from high in the tree (see Layout), about 240 ps before the clock of
+``enable_q``, so the enable has the rest of the cycle, about 600 ps less the gate's setup, and not a full
+cycle. Sign-off's slack check times that path as the gate's clock-gating check, at every corner. The test
+enable is timed only by the flow, against 190 ps from the clock as for every other gate of the block, since
+both sign-off modes hold ``scan_en`` constant.
+
 In a cycle without access the SRAM's read data now holds its last word, where the view of the ungated SRAM
 made it unknown. The line buffer takes read data only in the cycle after an access: the lanes' operand
 registers take it through their select only from the SRAM that was read, and the held headers only from the
@@ -956,10 +962,13 @@ outside the image, the SRAM being written, words after a cut), but no register l
 assertions check both rules in every run (below).
 
 In scan shift ``scan_en`` opens every gate, so each SRAM is clocked in every shift cycle with whatever chip
-enable, write enable and address the chains hold, as in release 1.3. A scan load therefore leaves the SRAMs'
-contents undefined, and the block must be reset after scan test, as before. Closing the gates in shift would
-keep the contents, but it would also leave the gates' enable paths and the SRAMs' input pins untested by
-shift, and no test asks for the contents to survive.
+enable, write enable and address the chains hold, as in release 1.3, and a capture cycle clocks it through
+its gate with the enable that the chains loaded. A scan load therefore leaves the SRAMs' contents undefined,
+and the block must be reset after scan test, as before. The test enable sits on ``scan_en`` because every
+clock gate of the block has it there. The SRAMs are black boxes to scan test, so a fault in a gate's enable
+(stuck open or stuck closed) is not seen by the chains. Stuck closed, it stops the SRAM and every bench run
+fails; stuck open, the function is unchanged and only the power shows it, which the project's assertions
+catch in simulation (below) but no production test does.
 
 The SRAM view's clock energy does not depend on the chip enable, so the view makes an idle edge cost as much
 as an access. A real macro, whose clock energy falls when it is not enabled, would save less than the figures
@@ -1022,18 +1031,21 @@ sensor rate                  27,687  the same           54.7%
 
 The expected saving is 2.86 mW for each SRAM times its idle share: 4.17 mW in the sustained run and 11.66 mW
 in the sensor-rate run. The bench's frames are small (two frames of eight 32-pixel lines), so their borders,
-first packets and flushes weigh more than in the sensor's 182 x 240 frames. There, border windows are 1.9% of
-the 43,680 windows and the first and flush packets 0.8% of the packets. At full rate the SRAMs would then be
-idle in about 2.4% of their cycles (header slots 1.3%, border taps 0.6%, first packets 0.4%, flushes under
-0.1%, an estimate from the access plan, not a run). At the sensor's rate 65.1% of the cycles carry a packet,
-so about 36% of the SRAM clock edges go, 9 x 2.86 mW x 0.364 = 9.4 mW of about 62 mW with the allowance of
-3 mW for each SRAM counted.
+first packets and flushes weigh more than in the sensor's 182 x 240 frames. There, border windows are 1.9%
+of the 43,680 windows. In the header slot, one cycle in 33, six of the nine SRAMs are idle (2.0% of the SRAM
+cycles; the bench's counts give 2.1%), and the border taps add 0.6%. A frame that follows the last without a
+restart has no first packets and no flush; one that starts with a restart adds 0.4% and 0.1%. At full rate
+the SRAMs would then be idle in 2.6 to 3.1% of their cycles, an estimate from the access plan, not a run. At
+the sensor's rate 65.1% of the cycles carry a packet, so 36.6 to 36.9% of the SRAM clock edges go, 9 x
+2.86 mW x 0.37 = 9.4 to 9.5 mW. That is the gross saving in the SRAMs' own rows. On the bench's sensor-rate
+run, release 3.0 drew 62.3 mW in all, and the derivative's new clock tree and gates took back part of the
+SRAMs' saving (run record).
 
 Layout
 ~~~~~~
 
 The derivative is a new set of base layers on the compact derivative's floorplan, grid, channels, pins and
-spare islands. Three changes come from the causes of release 3.0's growth, which ``make lp-causes`` measures
+spare islands. Two changes come from the causes of release 3.0's growth, which ``make lp-causes`` measures
 (run record, Causes in release 3.0), and one from the new gates.
 
 * The weight unit, the peak stage and the egress are no longer held in the side strips. In 3.0 the weight
@@ -1042,18 +1054,63 @@ spare islands. Three changes come from the causes of release 3.0's growth, which
   repair stalled at -185 ps there, and the global-route stage closed it with 2,043 cells. The egress was
   stretched over the 9 um east strip. The configuration stays in the west strip.
 * Early leaves of the register tree get a delay buffer. The tree builder balances the branches behind clock
-  gates only coarsely, and whole lanes, the peak stage and the egress's port registers came 35 to 60 ps
-  before the mean. After the register tree, every leaf driver whose registers arrive more than 12 ps before
-  the mean gets a buffer ahead of its input, of the size (BUFx2 to BUFx4) that brings them nearest, and a
-  second one where they are still early.
+  gates only coarsely. In release 3.0 the line buffer's ungated registers, the egress, the peak stage and the
+  accumulate array came 26 to 46 ps before the mean, and in the derivative's first layout (l1) whole lanes,
+  the peak stage and the egress's port registers came 35 to 60 ps before it. After the register tree, and
+  before the SRAM gates are hung on it, every leaf driver whose registers arrive more than 12 ps before the
+  mean gets a buffer ahead of its input, of the size (BUFx2 to BUFx4) that brings them nearest, and a second
+  one where they are still early. Only the buffers are kept from repair; the nets behind them are clock
+  nets, which repair leaves alone. In the released layout 15 leaves, 12 to 32 ps early, got a buffer, and
+  the skew came to 35.4 ps on the flow's extraction and 43.0 ps at sign-off (3.0: 90.8 ps).
 * Each SRAM's gate stands at the source end of its repeater chain. The tree stage takes every SRAM clock pin
-  and its gate off the clock, builds the register tree, and hangs the gate on an ungated tree net near the
-  SRAM's lane, with a chain of BUFx8 repeaters from the gate's output to the SRAM's clock pin. Every tap and
-  chain length is timed at the SRAM's pin against the mean arrival at its lane's operand registers. The gate
-  becomes an ICGx3, since the wrapper's ICGx1 would drive the chain's first wire, up to a third of the way
-  to the pin. A repeater drives every SRAM clock pin, because the ICGx1 itself would give about 270 ps of
-  slew into the pin's 25 fF at SS. The gate, the chain and their nets are kept from repair, and the routed
+  and its gate off the clock, builds the register tree, and hangs the gate on an ungated tree net: the net
+  ahead of the lane's clock gate or one up to five levels further up, each joined where it comes nearest to
+  the SRAM's clock pin, with a chain of one to six BUFx8 repeaters from the gate's output to the pin. Every
+  tap and chain length is timed at the SRAM's pin against the mean arrival at its lane's operand registers,
+  and the nearest is kept. A chain that crosses up to 200 um takes about 240 ps, so most gates hang high in
+  the tree, and some stand a channel away from their SRAM (the run record gives each gate's tap, place and
+  arrival). The wrapper names an ICGx1, and the tree stage makes it an ICGx3, since the gate drives the
+  chain's first wire, a third of the way to the pin with two repeaters and 70% of it where a lone repeater
+  stands near the pin. A repeater drives every SRAM clock pin, because an ICGx1 there would give about
+  270 ps of slew into the pin's 25 fF at SS. The gate, the chain and their nets are kept from repair, and the routed
   block's trim lifts that only while it adds a repeater at the pin. ``make lp-sram-clocks`` checks after the
   tree stage and on the routed block that every SRAM clock pin is fed through its own gate, enabled by its
   own ``enable_q`` flop, and a chain, and gives each pin's slew. ``make test-lp-sram-clocks`` shows it
   failing on an SRAM hung on the ungated tree.
+
+Without the unit regions the placer put the weight unit's registers in the band, most of them under the
+middle of the bank (x = 22 to 205 um, half below y = 26 um), and the peak stage's registers and the egress
+in the band's east part (x = 188 to 255 um), beside the accumulate array and the peak stage's compares,
+about 50 um from the filtered pins. The east strip now holds no logic, and its spare island serves the band's
+east end and channel 4. The table gives the rows and cell area by region of the released layout
+(``make lp-room`` on the routed block), beside release 3.0's placed block.
+
+===================== ================= ================= =========================================
+region                3.0 rows / cells  3.1 rows / cells  largest units in 3.1 (um2 of named cells)
+                      (um2)             (um2)
+===================== ================= ================= =========================================
+west of the bank      2,017 / 655       2,017 / 509       configuration 509
+lane strip of SRAM 0  1,239 / 375       1,239 / 234       configuration 47, weight 20
+band under the bank   7,801 / 2,354     7,801 / 2,818     lanes 285, egress 176, raw delay 121
+channels              3,917 / 529       3,917 / 720       line buffer 150, lanes 119, weight 62
+east of the bank      1,292 / 295       1,292 / 1         none
+total                 16,266 / 4,208    16,266 / 4,280
+===================== ================= ================= =========================================
+
+The band now holds 36% of its rows in cells, against 30% in 3.0, and its congestion stays low (36 gcells
+over the adjusted capacity at global route, against 86 in 3.0).
+
+Power targets
+~~~~~~~~~~~~~
+
+The derivative must meet every target of the compact derivative, and three of power, which ``make
+lp-power-targets`` checks from sign-off's power reports by instance (``make test-lp-power-targets`` shows it
+failing with the two layouts swapped):
+
+* on the sensor-rate run, the SRAMs with their gates and chains fall by at least 80% of what the counted idle
+  edges predict (2.86 mW for each SRAM times its idle share);
+* on the sensor-rate run, the block's total is at least 10% below release 3.0's;
+* on the sustained run, the block's total is not above release 3.0's.
+
+The clock must not be worse than in 3.0: sign-off's skew at most 90.8 ps, the port registers within 30.9 ps of
+the mean, and hold at FF at least +4.6 ps. The run record gives the measured figures.
