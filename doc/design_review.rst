@@ -593,7 +593,9 @@ The low-power derivative
 The plan of the low-power derivative (the specification's section on it) was read against the compact
 derivative's tree stage, the SRAM view and the bench's limits before any RTL was written, which gave P1 to P4.
 They concern the flow and the measurement, not the RTL's function, so each is covered by a check of the
-project that is seen to fail on a bad input, or by the power runs, rather than by a fault patch.
+project that is seen to fail on a bad input, or by the power runs, rather than by a fault patch. Once the
+section described the first signed-off layout (l4), one reader read it against the RTL, the bench patch, the
+checks, the flow patch and the layout's logs, which gave P5 to P12.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +647,66 @@ project that is seen to fail on a bad input, or by the power runs, rather than b
        given.
      - ``make lp-clock-checks`` (edge counts of every run), ``make lp-power-targets`` (seen failing with the
        layouts swapped), power by instance on both runs and both layouts in the run record
+   * - P5
+     - The section said each gate hangs near its SRAM's lane. Five of the nine gates hang on a first-level
+       tree net with six repeaters, the search's limit, and two stand a channel away from their SRAMs. Their
+       clock arrives at 125 to 136 ps against 349 to 384 ps at the registers. The SRAM input pins were the
+       worst hold endpoints at every flow stage (+8.2 ps at a ``wd_in`` after the routed block's repair), on
+       a typical-only SRAM view.
+     - serious
+     - The section describes the built structure (taps up to five levels above the lane's gate, one to six
+       repeaters), and the run record gives each gate's tap, place, arrival and enable slack, and each SRAM's
+       worst input hold at FF on sign-off's extraction.
+     - ``make lp-compare`` (run record); sign-off slack, whose worst hold is elsewhere (+5.2 ps)
+   * - P6
+     - "A full cycle ahead of the gate" was wrong in the layout: the gate's clock is about 240 ps early, so
+       the enable has about 600 ps. The test enable of every gate is timed only by the flow, since sign-off
+       holds ``scan_en`` constant in both modes.
+     - moderate
+     - The section gives the enable's budget and says which check times each pin; the 190 ps budget of
+       ``scan_en`` stands in the integration notes as for 1.3.
+     - sign-off slack (clock-gating checks of the nine gates); the enable slack in ``make lp-compare``
+   * - P7
+     - The scan paragraph gave a wrong reason for opening the gates in shift and left out the gates' test
+       coverage: the SRAMs are black boxes to scan, so a gate stuck open or closed is not seen by the chains.
+     - moderate
+     - The section gives the reason (every gate has its test enable on ``scan_en``) and says what sees each
+       fault: stuck closed fails every bench run, stuck open only shows in power and in the project's
+       assertions. No production test covers a gate stuck open; this stays open.
+     - ``make test-lp-clock-checks`` (a gate always open), bench runs (a gate never open)
+   * - P8
+     - The estimate for the sensor's frames took the header slots at 1.3% of the SRAM cycles, where six of the
+       nine SRAMs are idle in that slot (2.0%), and assumed a restart every frame.
+     - moderate
+     - Corrected to 2.6 to 3.1% idle at full rate, with and without a restart, 9.4 to 9.5 mW gross, and the
+       net effect of the new tree given from the measured runs.
+     - the edge counts of ``make lp-clock-checks`` (header share 2.1% in the bench)
+   * - P9
+     - The only sensor-rate measurement was of an earlier layout, and the power targets stood in no document.
+     - moderate
+     - The section states the three targets once; the release run measures the released layout on both runs
+       and checks them.
+     - ``make lp-sensor-power`` and ``make lp-power-targets`` in the release run
+   * - P10
+     - About 24 mW of SRAM clock power now stops and starts at every line gap of the readout, a step that the
+       static drop check cannot see.
+     - moderate
+     - The integration notes give the busy and idle power of the block and the step; the chip's supply
+       analysis must take it. Not analysed here.
+     - not run (no dynamic drop analysis in the project)
+   * - P11
+     - Without the unit regions, the compact derivative's floorplan text no longer held: the east strip is
+       empty and the units lie elsewhere.
+     - moderate
+     - The section gives where each unit lies and the room table of the released layout.
+     - ``make lp-room``; the spare check from every logic cell
+   * - P12
+     - The leaf buffers' text quoted 35 to 60 ps early for release 3.0, which was the derivative's first
+       layout, and gave no resulting skew.
+     - minor
+     - Corrected, with the leaves buffered in the released layout and the skew on the flow's extraction and
+       at sign-off.
+     - ``check-clock``; sign-off clocks
 
 Noted without a fault
 ---------------------
