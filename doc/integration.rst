@@ -4,8 +4,9 @@ Integration notes
 Inanga-HDN is delivered as a routed flat block on ASAP7. These notes add what chip integration needs
 beyond the interface document. They describe release 1.3, a fix of the second-peak field (ECO 3) made in
 metal only with spare cells on the routed database of release 1.2, and then what differs for the 1.25 GHz
-grade (release 2.0) and the compact derivative (release 3.0). Release 1.2 added the spare cells (ECO 2)
-to release 1.1, which is ECO 1 (the minimum peak height) made on the routed database of release 1.0.
+grade (release 2.0), the compact derivative (release 3.0) and the low-power derivative (release 3.1).
+Release 1.2 added the spare cells (ECO 2) to release 1.1, which is ECO 1 (the minimum peak height) made on the
+routed database of release 1.0.
 
 The 1.25 GHz grade (release 2.0)
 --------------------------------
@@ -83,6 +84,45 @@ patched copy with ``compact/rtl.patch`` on top, which is empty. Its stage script
 from ``compact/pins.tsv``, the spare stage with ``compact/spares.tsv``, the M8 straps over the outermost
 straps and the hold margin of the inputs. Its SDC files stand whole in ``compact/constraints``. make writes
 the patched copies under ``build/compact`` and runs the 1.0 stage rules on them from a tree there.
+
+The low-power derivative (release 3.1)
+--------------------------------------
+
+Release 3.1 is release 3.0 with each SRAM's clock gated by its own chip enable. It drops into 3.0's place
+with nothing changed at the pins: the outline, the ports, the pins' shapes and their order are 3.0's
+(sign-off's frozen check finds 0 changes against 3.0's final DEF), and so are the clock, the SDC files, the
+port budgets, drivers and loads, and the bump points. For the chip the differences are these:
+
+* Power. On the sustained run the block draws 60.9 mW (3.0: 65.4 mW). On a run paced at the sensor's mean
+  rate, with one idle gap after each line, it draws 50.2 mW, against 62.3 mW for 3.0 on the same run
+  (specification, The low-power derivative). Both include the specification's 3 mW for each SRAM. The SRAM
+  view charges its clock energy on every edge whatever the chip enable, so the saving assumes a macro whose
+  idle edges cost as much as its accesses. A real macro, whose clock energy falls when it is not enabled,
+  would save less.
+* Current steps. The SRAMs' clock power now stops in the readout's gaps. From the two runs, the block draws
+  about 61 mW while a line streams and about 30 mW in a gap, so its current steps by about 44 mA at 0.7 V at
+  every line end and start (an estimate from the sustained and sensor-rate runs; no dynamic drop analysis
+  was run). The static drop is judged at full rate: 1.08% on VDD and 1.54% on VSS (3.0: 1.15% and 1.65%).
+* The clock. Sign-off puts the mean clock arrival at the registers at 348.9 ps at SS (3.0: 363.0 ps), the
+  skew at 43.0 ps (3.0: 90.8 ps), and the port registers within 18.0 ps of the mean (3.0: 30.9 ps).
+  ``scan_en`` is timed by the block's flow against 190 ps from the clock, as before, and now also reaches
+  the nine SRAM clock gates.
+* Scan. The chains keep their ports and their 5,537 flip-flops in a new order, so patterns must be generated
+  again. ``scan_en`` opens the SRAM clock gates, so in shift and capture the SRAMs are clocked as in 3.0 and
+  their contents are lost; the block must be reset after scan test. The SRAMs are black boxes to scan, so a
+  gate stuck open is not found by production test (it costs only power).
+* Everything inside is new: netlist, placement, clock tree, routing and fill. The full spare set of
+  release 1.2 is kept in the islands of 3.0, all unused.
+* The views come from ``make lp-views``, in ``build/lp/views``, with the same files as 3.0 and a manifest
+  that names the commit.
+
+The derivative's sources are patches on those of 3.0. Its RTL is the compact derivative's copy with
+``lp/rtl.patch`` on top (the nine gates in the line buffer), and its bench the locked bench with
+``lp/bench.patch``, which only adds the ``+sensor_rate`` pacing. Its stage scripts are the 1.0 scripts with
+``compact/flow.patch`` and ``lp/flow.patch`` on top, the second of which drops the side regions of the weight
+unit, the peak stage and the egress, balances the tree's early leaves and hangs each SRAM's gate at the head
+of its repeater chain. Its SDC files stand whole in ``lp/constraints``. make writes the patched copies under
+``build/lp`` and runs the 1.0 stage rules on them from a tree there.
 
 Changes from release 1.2
 ------------------------

@@ -1037,9 +1037,10 @@ cycles; the bench's counts give 2.1%), and the border taps add 0.6%. A frame tha
 restart has no first packets and no flush; one that starts with a restart adds 0.4% and 0.1%. At full rate
 the SRAMs would then be idle in 2.6 to 3.1% of their cycles, an estimate from the access plan, not a run. At
 the sensor's rate 65.1% of the cycles carry a packet, so 36.6 to 36.9% of the SRAM clock edges go, 9 x
-2.86 mW x 0.37 = 9.4 to 9.5 mW. That is the gross saving in the SRAMs' own rows. On the bench's sensor-rate
-run, release 3.0 drew 62.3 mW in all, and the derivative's new clock tree and gates took back part of the
-SRAMs' saving (run record).
+2.86 mW x 0.37 = 9.4 to 9.5 mW. That is the saving in the SRAMs' own rows. On the bench's sensor-rate run
+(run record), release 3.0 drew 62.3 mW and the derivative 50.2 mW: the SRAMs with their gates and chains
+saved 11.7 mW, against 11.66 mW predicted, and the smaller clock tree 0.3 mW more. In the derivative's first
+layout (l1) the tree had cost 0.65 mW more than 3.0's instead.
 
 Layout
 ~~~~~~
