@@ -12,8 +12,64 @@ release grade and change                   built from record                    
 1.2     ECO 2, spare cells                 c1160e1    f3f26aa                   s13
 1.3     ECO 3, second peak in metal only   9693faf    f8caed6                   s14
 2.0     1.25 GHz grade of 1.3              377fc9d    2e12521                   s15, s15b
-3.0     compact derivative of 1.3          6f56a31    the commit of these notes s16
+3.0     compact derivative of 1.3          6f56a31    0df0f8e                   s16
+3.1     3.0 with its SRAM clocks gated     e9d09c1    the commit of these notes s17
 ======= ================================== ========== ========================= ==========
+
+Version 3.1
+-----------
+
+Built and signed off from commit e9d09c1 (run s17: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout, which checks the free space first, rebuilds 1.0 to 3.0, builds the low-power derivative from
+synthesis, runs the project's checks and views of all seven levels, signs off all seven in one run, and then
+measures releases 3.0 and 3.1 on the sensor-rate run and checks the power targets). The commits after e9d09c1
+add run records and documents, and change nothing that the release builds.
+
+Inanga-HDN 3.1 is release 3.0 with each SRAM's clock gated by its own registered chip enable, behind the
+clock-gate wrapper with its test enable on ``scan_en``. It drops into 3.0's place: the outline, ports, pin
+shapes and pin order are 3.0's, and the function is 1.3's cycle for cycle. Its layout is new base layers on
+3.0's floorplan, with the weight unit, the peak stage and the egress no longer held in the side strips, the
+tree's early leaves balanced, and each SRAM's gate at the head of its repeater chain.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, 30 checks passed, 4 not applicable
+outline                                  304.56 x 203.04 um (61,838 um2), as 3.0
+setup at SS, func / shift                +52.6 ps / +519.0 ps (3.0: +17.8 / +502.1 ps)
+hold at FF, both modes                   +5.2 ps (3.0: +4.6 ps)
+clock skew, port registers from the mean 43.0 ps, 18.0 ps (3.0: 90.8 ps, 30.9 ps)
+static drop, VDD / VSS                   1.08% / 1.54% (3.0: 1.15% / 1.65%)
+SRAM read data to lane operand           +502.3 ps (estimate)
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              25,379 / 34,317, and 605 spare and tie cells (none in use)
+utilization, routed                      60.14%
+SLVT share                               18.84%
+power on the sustained run               60.9 mW (3.0: 65.4 mW), leakage 1.29 mW
+power on the sensor-rate run             50.2 mW (3.0: 62.3 mW), 19.3% lower
+wire length                              365,174 um (3.0: 520,220 um)
+scan chains                              one of 693 flops and seven of 692, new order
+======================================== ============================================
+
+The SRAMs with their gates and chains draw 11.7 mW less on the sensor-rate run, 100.4% of what the counted idle
+clock edges predict, and 4.1 mW less on the sustained run. For the sensor's own 182 x 240 frames the
+specification estimates 9.4 to 9.5 mW. The SRAM view charges its clock energy whatever the chip enable, so a
+real macro would save less.
+
+Changes for integration (doc/integration.rst, The low-power derivative): none at the pins. The power at both
+rates, the current step of about 30 mW at the readout's line gaps, the new netlist, SPEF, DEF, timing views and
+GDS, and a new scan chain order, so scan patterns must be generated again.
+
+Open items of 3.1:
+
+* A gate stuck open is not seen by scan test, since the SRAMs are black boxes to it; the project's assertions
+  catch one in simulation.
+* The current step at the line gaps is estimated from two runs, and no dynamic drop analysis was run.
+* The test enable of every clock gate, the SRAMs' new ones included, is timed only by the flow, since both
+  sign-off modes hold ``scan_en`` constant.
+* The hold margin at FF is +5.2 ps, on a scan path of the configuration's frame tables.
+* Carried from 3.0: the SRAM's typical-only timing view, its empty GDS, LVS with the SRAMs as black boxes, no
+  antenna rules, static drop only.
 
 Version 3.0
 -----------

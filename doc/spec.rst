@@ -948,6 +948,13 @@ Each of the nine SRAMs gets a clock gate of the library behind the clock-gate wr
 low, so the gate passes exactly the edges at which the SRAM finds ``ce_in`` high. The change is
 lp/rtl.patch on the compact derivative's RTL, in the line buffer alone.
 
+``make lp-proof`` proves the changed line buffer equal to its 1.3 form from reset, with every input free
+after one reset clock. Each SRAM is cut to a box of its pins without the clock, so the proof covers every
+output bit of the unit (562) and every SRAM pin but the clock (ce_in, we_in, addr_in and wd_in, 468 bits) in
+every cycle, given equal inputs and equal read data. It does not cover the clock pins, which the assertions
+below do: a copy in which all nine gates take ``enable_q[0]`` also passes it. ``make test-lp-proof`` shows
+it failing on a copy with SRAM 4's write enable taken from ``write_q[5]``, at that pin alone.
+
 In the layout the gate's clock comes from high in the tree (see Layout), about 240 ps before the clock of
 ``enable_q``, so the enable has the rest of the cycle, about 600 ps less the gate's setup, and not a full
 cycle. Sign-off's slack check times that path as the gate's clock-gating check, at every corner. The test

@@ -72,3 +72,11 @@ cs4,2026-12-21,whole sign-off of c4: 30 passed; record failed (no row yet); drop
 ci12,2026-12-21,commit 6f56a31 (release 3.0 commit) from a clean clone (CI; 16 min 20 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_0.rst
 s16,2026-12-21,release 3.0: make signoff --record from a clean checkout of 6f56a31 (172 min 35 s); all six sign-offs PASS in one run,sign-off,17.8,0.0,4.6,0,0,5549.0,38499,60.67,438.1,release_3_0.rst
 ci13,2026-12-21,commit 0df0f8e (release 3.0 record) from a clean clone (CI; 17 min 26 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_0.rst
+l1,2026-12-21,low-power attempt 1: SRAM clocks gated at the chain heads on release 3.0's floorplan (92f727f),9_finish,-0.1,-0.1,7.8,0,0,5619.5,38886,60.79,480.8,lp.rst
+l1s,2026-12-21,sign-off of l1 (slack; clocks; electrical; power): setup +12.4 ps; skew 98.3 ps; port registers 45.2 ps; 62.14 mW sustained and 51.22 mW at the sensor's rate,sign-off,12.4,0.0,7.8,0,,5619.5,38886,60.79,,lp.rst
+l2,2026-12-21,low-power attempt 2: l1 with the tree's early leaves balanced (uncommitted),9_finish,5.9,0.0,7.2,0,0,,38008,,,lp.rst
+l3,2026-12-21,low-power attempt 3: l2 without the side regions of the weight unit; peak stage and egress (uncommitted),9_finish,42.4,0.0,7.0,0,0,,35149,,,lp.rst
+l3s,2026-12-21,sign-off of l3 (slack; clocks; electrical; power): setup +47.5 ps; skew 51.8 ps; port registers 18.2 ps; 60.88 mW; the project's SRAM clock check failed (repair buffer in SRAM 5's chain),sign-off,47.5,0.0,7.6,0,,,35149,,,lp.rst
+l4,2026-12-21,low-power attempt 4: ICGx3 gates; the chains' nets kept from repair; up to six repeaters (de45a05),9_finish,46.0,0.0,7.5,0,0,5227.5,34922,60.14,502.3,lp.rst
+ls1,2026-12-21,whole sign-off of l4: 30 passed; record failed (no row yet); skew 43.0 ps; drop 1.08% VDD and 1.54% VSS; 60.89 mW sustained and 50.25 mW at the sensor's rate,sign-off,52.6,0.0,5.2,0,0,5227.5,34922,60.14,502.3,lp.rst
+ci14,2026-12-21,commit e9d09c1 (release 3.1 commit) from a clean clone (CI; 20 min 1 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_1.rst
