@@ -195,7 +195,7 @@ lp-views: lp-finish
 		"$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs')" || echo -dirty)" \
 		$(ASAP7_PLATFORM)/rcx_patterns.rules lp-views lp-equivalence "the derivative's RTL" lp-check-spares
 
-include lp/congestion.mk lp/power.mk lp/causes.mk
+include lp/congestion.mk lp/power.mk lp/causes.mk lp/compare.mk
 
 # Power on the sensor-rate run, from sign-off's power check alone, on release 3.0's layout and on this one
 LP_SENSOR_BASE_OUT := build/power_compact_sensor

@@ -9,10 +9,11 @@ import sys
 import layout
 
 KINDS = ["synthesized", "rebuilt logic", "setup rebuffer", "load split", "gate clone", "slew and load repair",
-         "port buffer", "tie cell", "hold buffer", "clock tree buffer", "sram clock chain", "flow's own", "ECO logic"]
+         "port buffer", "tie cell", "hold buffer", "clock tree buffer", "leaf delay buffer", "sram clock chain",
+         "sram clock gate", "flow's own", "ECO logic"]
 REPAIR_KINDS = ["rebuilt logic", "setup rebuffer", "load split", "gate clone", "slew and load repair",
                 "port buffer"]
-CLOCK_KINDS = ["clock tree buffer", "sram clock chain"]
+CLOCK_KINDS = ["clock tree buffer", "leaf delay buffer", "sram clock chain", "sram clock gate"]
 
 
 def counted(kind):
@@ -162,6 +163,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--layout", action="append", nargs="+", required=True)
+    parser.add_argument("--report", action="append", nargs=2, metavar=("NAME", "REPORT"), default=[],
+                        help="sign-off's report of a layout, whose count of placed cells is checked here")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if len(args.layout) != 2:
@@ -171,6 +174,28 @@ def main():
     before, after = censuses
     os.makedirs(args.out, exist_ok=True)
     text = []
+    failures = []
+
+    # Sign-off counts the spares with the placed cells
+    reports = dict(args.report)
+    if set(reports) - {census.name for census in censuses}:
+        raise SystemExit("--report names no layout")
+    rows = []
+    for census in censuses:
+        spares = sum(1 for kind in census.kind.values() if kind == "spare")
+        if census.name not in reports:
+            rows.append([census.name, len(census.placed), spares, len(census.placed) + spares, "-", "not checked"])
+            continue
+        figure = layout.read_figures(reports[census.name], ["placed_cells"])["placed_cells"]
+        agrees = figure == len(census.placed) + spares
+        rows.append([census.name, len(census.placed), spares, len(census.placed) + spares, figure,
+                     "agrees" if agrees else "differs"])
+        if not agrees:
+            failures.append(f"{census.name}: {len(census.placed) + spares} placed cells and spares here, "
+                            f"{figure} in sign-off's report")
+    header = ["layout", "placed cells", "spares", "both", "sign-off placed_cells", "against sign-off"]
+    layout.write_table(os.path.join(args.out, "cells_signoff.tsv"), header, rows)
+    text.append("Placed cells and spares against sign-off's count\n\n" + layout.format_table(header, rows))
 
     # By kind
     kinds = [before.by_kind(), after.by_kind()]
@@ -257,7 +282,9 @@ def main():
     with open(os.path.join(args.out, "cells.txt"), "w") as out:
         out.write("\n\n\n".join(text) + "\n")
     print("\n\n".join(text))
-    return 0
+    for failure in failures:
+        print(failure)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

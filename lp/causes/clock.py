@@ -3,6 +3,7 @@
 import argparse
 import collections
 import csv
+import json
 import math
 import os
 import re
@@ -35,6 +36,33 @@ def read_signoff(path):
     return latencies
 
 
+def read_report(path):
+    """Sign-off's skew and port figures, and the port registers' distance from the mean at each corner of mode
+    func, in ps."""
+    with open(path) as handle:
+        report = json.load(handle)
+    figures = report.get("figures", {})
+    if "clock_skew_ns" not in figures or "port_skew_ns" not in figures:
+        raise ValueError(f"{path}: no clock_skew_ns or port_skew_ns figure")
+    corners = {}
+    for item in report.get("checks", {}).get("clocks", {}).get("items", []):
+        match = re.match(r"port_skew/func/(\w+)/core$", item["name"])
+        if not match:
+            continue
+        value = re.match(r"([0-9.]+) ns", item["text"])
+        if not value:
+            raise ValueError(f"{path}: cannot read the item {item['name']}: {item['text']}")
+        corners[match.group(1)] = float(value.group(1)) * 1000.0
+    if "SS" not in corners:
+        raise ValueError(f"{path}: no clocks item port_skew/func/SS/core")
+    return figures["clock_skew_ns"] * 1000.0, figures["port_skew_ns"] * 1000.0, corners
+
+
+def lane_of(sram):
+    match = re.search(r"u_sram_(\d)_(\d)\.", sram)
+    return 3 * int(match.group(1)) + int(match.group(2))
+
+
 def group_of(name, row):
     if name.endswith(".u_ram/clk"):
         return "SRAM clock pins"
@@ -61,7 +89,10 @@ class Clock:
     def __init__(self, name, sinks_path, gates_path, facts_path, tolerance):
         self.name = name
         self.sinks = read_sinks(sinks_path)
-        self.gates = {row["gate"].replace("\\", ""): row for row in csv.DictReader(open(gates_path), delimiter="\t")}
+        self.gates = {}
+        if gates_path:
+            with open(gates_path) as handle:
+                self.gates = {row["gate"].replace("\\", ""): row for row in csv.DictReader(handle, delimiter="\t")}
         self.registers = {name: row for name, row in self.sinks.items() if not name.endswith(".u_ram/clk")}
         arrivals = [float(row["arrival_ps"]) for row in self.registers.values()]
         self.mean = statistics.mean(arrivals)
@@ -80,6 +111,13 @@ class Clock:
             raise ValueError(f"{name}: {len(self.registers)} registers here, {len(signoff)} in sign-off's list")
         self.tolerance = tolerance
 
+    def port_distance(self):
+        ports = [name for name, row in self.registers.items() if row["port"] == "1"]
+        if not ports:
+            raise ValueError(f"{self.name}: no register at the ports")
+        farthest = max(ports, key=lambda name: abs(self.offset(name)))
+        return abs(self.offset(farthest)), farthest, len(ports)
+
     def offset(self, name):
         return float(self.sinks[name]["arrival_ps"]) - self.mean
 
@@ -96,6 +134,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", action="append", nargs=4, metavar=("NAME", "SINKS", "GATES", "SIGNOFF_FACTS"),
                         required=True)
+    parser.add_argument("--report", action="append", nargs=2, metavar=("NAME", "REPORT"), default=[],
+                        help="sign-off's report of a layout, whose skew and port figures are checked here")
+    parser.add_argument("--corner", action="append", nargs=4, metavar=("NAME", "CORNER", "SINKS", "SIGNOFF_FACTS"),
+                        default=[], help="the sinks of a layout at another corner, for the port figure")
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference from sign-off (ps)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -136,6 +178,65 @@ def main():
     header = ["layout", "end", "register", "from mean (ps)", "cells", "clock gate", "leaf cell", "way (um)", "at (um)"]
     layout.write_table(os.path.join(args.out, "clock_ends.tsv"), header, rows)
     text.append("Earliest and latest registers\n\n" + layout.format_table(header, rows))
+
+    reports = dict(args.report)
+    unknown = (set(reports) | {values[0] for values in args.corner}) - {clock.name for clock in clocks}
+    if unknown:
+        raise SystemExit(f"--report or --corner names no layout: {', '.join(sorted(unknown))}")
+    rows = []
+    for clock in clocks:
+        at_corners = [("SS", clock)] + [(corner, Clock(name, sinks, None, facts, args.tolerance))
+                                         for name, corner, sinks, facts in args.corner if name == clock.name]
+        report = read_report(reports[clock.name]) if clock.name in reports else None
+        distances = []
+        for corner, timed in at_corners:
+            distance, farthest, count = timed.port_distance()
+            distances.append(distance)
+            item = report[2].get(corner) if report else None
+            difference = max(timed.deviation, abs(timed.skew - timed.signoff_skew),
+                             abs(distance - item) if item is not None else 0.0)
+            agree = difference <= clock.tolerance and (item is not None or not report)
+            rows.append([clock.name, corner, f"{timed.skew:.1f}", f"{timed.signoff_skew:.1f}", count,
+                         f"{distance:.1f}", f"{item:.1f}" if item is not None else "-", f"{difference:.2f}",
+                         farthest, "agrees" if agree else "differs"])
+            if not agree:
+                failures.append(f"{clock.name} {corner}: skew {timed.skew:.1f} ps and port distance {distance:.1f} ps "
+                                f"here, sign-off's differ by {difference:.2f} ps")
+        if report:
+            skew, port, _ = report
+            difference = max(abs(skew - clock.skew), abs(port - max(distances)))
+            agree = difference <= clock.tolerance
+            rows.append([clock.name, "report", f"{clock.skew:.1f}", f"{skew:.1f}", "", f"{max(distances):.1f}",
+                         f"{port:.1f}", f"{difference:.2f}", "skew at SS, port the largest of the corners",
+                         "agrees" if agree else "differs"])
+            if not agree:
+                failures.append(f"{clock.name}: sign-off's skew and port figures {skew:.1f} and {port:.1f} ps, here "
+                                f"{clock.skew:.1f} and {max(distances):.1f} ps")
+    header = ["layout", "corner", "skew (ps)", "sign-off skew", "port registers", "port distance (ps)",
+              "sign-off port", "largest difference", "farthest port register", "against sign-off"]
+    layout.write_table(os.path.join(args.out, "clock_signoff.tsv"), header, rows)
+    text.append("Skew and the port registers' largest distance from the mean arrival at the registers, mode func, "
+                "against sign-off's sink list and clocks check at each corner, and against its report's figures "
+                "(the port figure is the largest over the corners). The largest difference includes every "
+                "register's arrival.\n\n" + layout.format_table(header, rows))
+
+    rows = []
+    srams = sorted({name for clock in clocks for name in clock.sinks if name.endswith(".u_ram/clk")})
+    for sram in srams:
+        row = [sram.split(".")[1], f"u_lane_{lane_of(sram)}"]
+        for clock in clocks:
+            operands = [name for name in clock.registers if name.startswith(f"u_lane_{lane_of(sram)}.operand_q")]
+            if sram not in clock.sinks or not operands:
+                raise ValueError(f"{clock.name}: no {sram} or no operand registers of u_lane_{lane_of(sram)}")
+            lane = statistics.mean(clock.offset(name) for name in operands)
+            pin = clock.offset(sram)
+            row += [f"{pin:+.1f}", f"{lane:+.1f}", f"{pin - lane:+.1f}", clock.sinks[sram]["chain"]]
+        rows.append(row)
+    header = ["SRAM", "lane"] + [f"{column} {clock.name}" for clock in clocks
+                                 for column in ("clock pin", "operands", "pin - operands", "chain cells")]
+    layout.write_table(os.path.join(args.out, "clock_srams.tsv"), header, rows)
+    text.append("SRAM clock pins against the mean arrival at their lane's operand registers, both from the mean "
+                "arrival at the registers (ps)\n\n" + layout.format_table(header, rows))
 
     groups = [clock.groups() for clock in clocks]
     names = sorted(set(groups[0]) | set(groups[1]),

@@ -1,18 +1,10 @@
-# Clock arrival at every sink of the tree at the slow corner, with the cells and wire on its way from the clock
-# port, for the skew census. Run from the level's tree, so that settings.tcl and the SDC are the level's.
-# Environment: CAUSES_DB (routed database), CAUSES_SPEF, CAUSES_THREADS, CAUSES_OUT (sinks, tab-separated),
-# CAUSES_GATES (clock gates, tab-separated)
+# Clock arrival at every sink of the tree at one corner, with the cells and wire on its way from the clock port,
+# for the skew census. Run from the level's tree, so that settings.tcl and the SDC are the level's.
+# Environment: as timer.tcl (the slow corner unless CAUSES_CORNER names another), CAUSES_OUT (sinks,
+# tab-separated), CAUSES_GATES (clock gates, tab-separated), CAUSES_SRAM_GATES (optional: the SRAMs' own gates)
 
-# The slow corner alone, as sign-off times it, so that early and late arrivals are both of that corner
-source [pwd]/flow/settings.tcl
-set_thread_count $::env(CAUSES_THREADS)
-foreach lib [corner_libs SS] { read_liberty $lib }
-read_db $::env(CAUSES_DB)
-set clock_tree_built 1
-read_sdc $sdc_file
-read_spef $::env(CAUSES_SPEF)
-set block [ord::get_db_block]
-set units [expr {double([$block getDbUnitsPerMicron])}]
+# One corner alone, as sign-off times it, so that early and late arrivals are both of that corner
+source [file dirname [info script]]/timer.tcl
 
 proc location {iterm} {
     lassign [[$iterm getInst] getLocation] x y
@@ -134,4 +126,81 @@ foreach inst [$block getInsts] {
         [llength $stages] $registers $x $y]
 }
 close $out
+
+# SRAM clock gates: the tap they hang on, how far up the tree, where they stand and the chain to the pin
+if {[info exists ::env(CAUSES_SRAM_GATES)] && $::env(CAUSES_SRAM_GATES) ne ""} {
+    proc pin_center {iterm} {
+        set box [$iterm getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2 / $::units}]
+    }
+    proc apart {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+    set out [open $::env(CAUSES_SRAM_GATES) w]
+    puts $out [join {gate lane sram tap_net tap_driver depth above_lane_gate lane_gate_depth gate_x_um gate_y_um
+        pin_x_um pin_y_um lane_gate_x_um lane_gate_y_um to_pin_um to_lane_gate_um repeaters chain_um gate_arrival_ps
+        pin_arrival_ps} \t]
+    set found 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {g_sram_clock\[(\d+)\]\.u_sram_gate\.u_icg$} $name -> lane]} continue
+        set clock [$inst findITerm CLK]
+        set tap [$clock getNet]
+        if {$tap eq "NULL"} { error "SRAM clock gate $name is on no clock net" }
+        set tap_driver [driver $tap]
+        set tap_cell [expr {$tap_driver eq "NULL" ? "clk" : [[$tap_driver getInst] getName]}]
+        lassign [way $clock] stages
+        set depth [llength $stages]
+
+        # The lane's own gate and the tree nets above it
+        set lane_gate [$block findInst u_lane_$lane.u_lane_gate.u_icg]
+        if {$lane_gate eq "NULL"} { error "no clock gate for u_lane_$lane" }
+        lassign [way [$lane_gate findITerm CLK]] lane_stages
+        set above -
+        set net [[$lane_gate findITerm CLK] getNet]
+        for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+            if {$net eq $tap} { set above $level; break }
+            set source [driver $net]
+            if {$source eq "NULL"} break
+            set input [clock_input [$source getInst]]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+
+        # Down the chain from the gate to the SRAM's clock pin
+        set repeaters 0
+        set chain 0.0
+        set point [pin_center [$inst findITerm GCLK]]
+        set net [[$inst findITerm GCLK] getNet]
+        set sram_pin NULL
+        for {set level 0} {$level < 20 && $sram_pin eq "NULL"} {incr level} {
+            set next NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { set sram_pin $iterm; break }
+                set next $iterm
+            }
+            if {$sram_pin ne "NULL"} break
+            if {$next eq "NULL"} { error "SRAM clock gate $name reaches no SRAM" }
+            set chain [expr {$chain + [apart $point [pin_center $next]]}]
+            set point [pin_center [[$next getInst] findITerm Y]]
+            set net [[[$next getInst] findITerm Y] getNet]
+            incr repeaters
+        }
+        if {$sram_pin eq "NULL"} { error "SRAM clock gate $name reaches no SRAM within 20 cells" }
+        set chain [expr {$chain + [apart $point [pin_center $sram_pin]]}]
+        set sram [string map {\\ {}} [[$sram_pin getInst] getName]]
+
+        set gate_at [pin_center $clock]
+        set pin_at [pin_center $sram_pin]
+        set lane_at [pin_center [$lane_gate findITerm CLK]]
+        set places [lmap value [concat $gate_at $pin_at $lane_at] { format %.2f $value }]
+        puts $out [join [concat [list $name $lane $sram [string map {\\ {}} [$tap getName]] [string map {\\ {}} $tap_cell] \
+            $depth $above [llength $lane_stages]] $places [list [format %.1f [apart $gate_at $pin_at]] \
+            [format %.1f [apart $gate_at $lane_at]] $repeaters [format %.1f $chain] \
+            [format %.2f [arrival [get_pins [$inst getName]/CLK]]] \
+            [format %.2f [arrival [get_pins [[$sram_pin getInst] getName]/clk]]]]] \t]
+        incr found
+    }
+    close $out
+    if {!$found} { error "no SRAM clock gate in $::env(CAUSES_DB)" }
+}
 puts "clock sinks: $sinks written to $::env(CAUSES_OUT)"

@@ -2,6 +2,7 @@
 
 import collections
 import csv
+import json
 import re
 
 UNIT_PATTERN = re.compile(r"^(u_[a-z_]+?(?:_[0-9]+)?)\.")
@@ -286,6 +287,8 @@ KIND_RULES = [
     ("physical", re.compile(r"^(TAP|FILLER|PHY_|DECAP)")),
     ("spare", re.compile(r"^spare_")),
     ("sram clock chain", re.compile(r"^sram_clock_")),
+    ("sram clock gate", re.compile(r"\.u_sram_gate\.")),
+    ("leaf delay buffer", re.compile(r"^leaf_delay_")),
     ("clock tree buffer", re.compile(r"^clkbuf_|^clkload|^clkinv")),
     ("hold buffer", re.compile(r"^hold\d")),
     ("setup rebuffer", re.compile(r"^rebuffer\d")),
@@ -320,6 +323,16 @@ def read_instances(path):
     if not table:
         raise ValueError(f"{path}: no instances")
     return table
+
+
+def read_figures(path, names):
+    """The named figures of a sign-off report."""
+    with open(path) as handle:
+        figures = json.load(handle).get("figures", {})
+    missing = [name for name in names if name not in figures]
+    if missing:
+        raise ValueError(f"{path}: no figure {', '.join(missing)}")
+    return {name: figures[name] for name in names}
 
 
 def write_table(path, header, rows):

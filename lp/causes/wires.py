@@ -74,11 +74,15 @@ SCAN_PINS = {"SI"}
 
 
 # Classes go in this order, and a signal net goes to the unit of its driver
-def net_class(design, connections, net):
-    if net.use == "CLOCK":
-        return "clock"
+def net_class(design, connections, net, sram_clocks=False):
     loads = connections.loads.get(net.name, [])
     driver = connections.driver.get(net.name)
+    # The SRAMs' own gates drive nets that synthesis made, which the DEF does not mark as clock
+    if sram_clocks and driver and driver[0] != "PIN" and layout.kind_of(
+            driver[0], design.components[driver[0]].master) in ("sram clock chain", "sram clock gate"):
+        return "clock: SRAM gates and chains"
+    if net.use == "CLOCK":
+        return "clock"
     if driver and driver[0] != "PIN" and design.components[driver[0]].master.startswith("TIE"):
         return "spare tie" if driver[0].startswith("spare_") else "tie"
     if driver and driver[0] == "PIN" and driver[1] == "clk":
@@ -100,7 +104,7 @@ def net_class(design, connections, net):
     return "signal: " + unit
 
 
-def measure(def_path, sizes, outputs, channel):
+def measure(def_path, sizes, outputs, channel, sram_clocks=False):
     design = layout.Layout(def_path)
     connections = layout.Connections(design, outputs)
     regions = Regions(sram_boxes(design, sizes), channel)
@@ -114,7 +118,7 @@ def measure(def_path, sizes, outputs, channel):
             continue
         total += net.length
         span = design.hpwl(net)
-        kind = net_class(design, connections, net)
+        kind = net_class(design, connections, net, sram_clocks)
         entry = by_class[kind]
         entry[0] += 1
         entry[1] += net.length
@@ -164,6 +168,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--layout", action="append", nargs=2, metavar=("NAME", "DEF"), required=True)
     parser.add_argument("--channel", type=float, default=14.0, help="width of the lone SRAM's lane strip (um)")
+    parser.add_argument("--report", action="append", nargs=2, metavar=("NAME", "REPORT"), default=[],
+                        help="sign-off's report of a layout, whose wire by layer is checked here")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference from sign-off (um)")
+    parser.add_argument("--sram-clocks", action="store_true",
+                        help="count the nets behind the SRAMs' clock gates and repeaters apart from the clock")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if len(args.layout) != 2:
@@ -171,7 +180,7 @@ def main():
     sizes = read_sizes(args.lef)
     outputs = layout.read_outputs(args.lef)
     labels = [name for name, _ in args.layout]
-    results = [measure(def_path, sizes, outputs, args.channel) for _, def_path in args.layout]
+    results = [measure(def_path, sizes, outputs, args.channel, args.sram_clocks) for _, def_path in args.layout]
     os.makedirs(args.out, exist_ok=True)
     text = []
 
@@ -196,10 +205,37 @@ def main():
     layout.write_table(os.path.join(args.out, "wire_by_layer.tsv"), header, rows)
     text.append("Routed wire by layer\n\n" + layout.format_table(header, rows))
 
+    # Sign-off's wire by layer, from the same DEF
+    reports = dict(args.report)
+    if set(reports) - set(labels):
+        raise SystemExit("--report names no layout")
+    failures = []
+    rows = []
+    for label, result in zip(labels, results):
+        if label not in reports:
+            continue
+        names = ["wire_length_um"] + [f"wire_length_{layer_name}_um" for layer_name in layers]
+        figures = layout.read_figures(reports[label], names)
+        here = [result[0]] + [result[3][layer_name] for layer_name in layers]
+        difference = max(abs(value - figures[name]) for value, name in zip(here, names))
+        agrees = difference <= args.tolerance
+        rows.append([label, f"{result[0]:.1f}", f"{figures['wire_length_um']:.1f}", f"{difference:.2f}",
+                     "agrees" if agrees else "differs"])
+        if not agrees:
+            failures.append(f"{label}: wire differs from sign-off's by up to {difference:.2f} um")
+    if rows:
+        header = ["layout", "wire here (um)", "sign-off wire_length_um", "largest difference of a layer (um)",
+                  "against sign-off"]
+        layout.write_table(os.path.join(args.out, "wire_signoff.tsv"), header, rows)
+        text.append("Routed wire against sign-off's figures, all layers and each layer\n\n"
+                    + layout.format_table(header, rows))
+
     with open(os.path.join(args.out, "wires.txt"), "w") as out:
         out.write("\n\n\n".join(text) + "\n")
     print("\n\n".join(text))
-    return 0
+    for failure in failures:
+        print(failure)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
