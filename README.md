@@ -37,28 +37,28 @@ that s15 rebuilt bit for bit). The project's clock check on the routed block rea
 5,547 clock pins (360.0 and 348.3 ps), while sign-off extracts the routed DEF itself (mean 341.8 and
 330.4 ps).
 
-| target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | release 3.0, compact (s16, 6f56a31) | source |
-|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941.176 ps (1.3, 3.0) and 800 ps (2.0), slack ≥ 0 | +47.1 ps (func), +527.9 ps (shift) | +30.5 ps (func), +397.4 ps (shift) | +17.8 ps (func), +502.1 ps (shift) | sign-off, slack |
-| hold at FF, 8 ps uncertainty | slack ≥ 0 | +8.5 ps in both modes | +7.1 ps in both modes | +4.6 ps in both modes | sign-off, slack |
-| SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | +438.1 ps (estimate) | `make check-targets` on each block |
-| latency, header to first filtered word | ≤ 20 cycles, constant | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | bench, workload run |
-| throughput | ≤ 33 cycles a histogram | 33.0 (32.2 M/s) | 33.0 (37.9 M/s) | 33.0 (32.2 M/s) | bench, workload run |
-| port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | met; port registers within 30.9 ps of the mean clock | sign-off, sdc and clocks (s14, gs3, cs4) |
-| static IR drop, bumps on a 45 um grid | ≤ 3% per rail, SRAMs at 3 mW (1.3, 3.0) and 3.53 mW (2.0) | 1.57% VDD (11.0 mV), 1.77% VSS (12.4 mV) | 1.81% (12.7 mV) VDD, 1.86% (13.0 mV) VSS | 1.15% (8.0 mV) VDD, 1.65% (11.6 mV) VSS | sign-off, ir |
-| SLVT share | ≤ 32% of cells | 15.53% | 20.04% | 18.71% | `make check-targets` |
-| signal layers / power layers | M1–M7 / M8–M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | sign-off routing, floorplan check |
-| drop-in | 2.0: the 1.3 outline, ports, pins and pin order; 3.0: the 1.3 ports and pin order | | 0 changes against the 1.3 DEF | 0 changes of ports and pin order against the 1.3 DEF | sign-off, frozen |
-| metal-only fix (1.3) | no cell added, removed, moved or resized | 0 changes; 48 nets routed again (at most 115) | | | sign-off, frozen and goals |
-| spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | spare checks |
-| outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | sign-off, goals and placement |
-| size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | sign-off, size and placement |
-| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | sign-off |
-| bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | sign-off |
-| equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl |
-| scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks` |
-| power on the sustained run | none | 65.2 mW, leakage 1.27 mW (estimate) | 76.6 mW, leakage 1.30 mW (estimate) | 65.4 mW, leakage 1.31 mW (estimate) | sign-off, power |
-| wire length | none | 445,597 um | 445,970 um | 520,220 um | sign-off, routing |
+| target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | release 3.0, compact (s16, 6f56a31) | release 3.1, low power (s17, e9d09c1) | source |
+|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941.176 ps (1.3, 3.0) and 800 ps (2.0), slack ≥ 0 | +47.1 ps (func), +527.9 ps (shift) | +30.5 ps (func), +397.4 ps (shift) | +17.8 ps (func), +502.1 ps (shift) | +52.6 ps (func), +519.0 ps (shift) | sign-off, slack |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +8.5 ps in both modes | +7.1 ps in both modes | +4.6 ps in both modes | +5.2 ps in both modes | sign-off, slack |
+| SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | +438.1 ps (estimate) | +502.3 ps (estimate) | `make check-targets` on each block |
+| latency, header to first filtered word | ≤ 20 cycles, constant | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | bench, workload run |
+| throughput | ≤ 33 cycles a histogram | 33.0 (32.2 M/s) | 33.0 (37.9 M/s) | 33.0 (32.2 M/s) | 33.0 (32.2 M/s) | bench, workload run |
+| port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | met; port registers within 30.9 ps of the mean clock | met; port registers within 18.0 ps of the mean clock | sign-off, sdc and clocks (s14, gs3, cs4) |
+| static IR drop, bumps on a 45 um grid | ≤ 3% per rail, SRAMs at 3 mW (1.3, 3.0) and 3.53 mW (2.0) | 1.57% VDD (11.0 mV), 1.77% VSS (12.4 mV) | 1.81% (12.7 mV) VDD, 1.86% (13.0 mV) VSS | 1.15% (8.0 mV) VDD, 1.65% (11.6 mV) VSS | 1.08% (7.6 mV) VDD, 1.54% (10.8 mV) VSS | sign-off, ir |
+| SLVT share | ≤ 32% of cells | 15.53% | 20.04% | 18.71% | 18.84% | `make check-targets` |
+| signal layers / power layers | M1–M7 / M8–M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | sign-off routing, floorplan check |
+| drop-in | 2.0: the 1.3 outline, ports, pins and pin order; 3.0: the 1.3 ports and pin order | | 0 changes against the 1.3 DEF | 0 changes of ports and pin order against the 1.3 DEF | 0 changes of ports, pins, pin order and outline against the 3.0 DEF | sign-off, frozen |
+| metal-only fix (1.3) | no cell added, removed, moved or resized | 0 changes; 48 nets routed again (at most 115) | | | | sign-off, frozen and goals |
+| spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | 539 and 66 tie cells, all idle, worst distance 72.0 um, every row site within 80.0 um | spare checks |
+| outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | sign-off, goals and placement |
+| size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | 34,317 placed, and 605 spare and tie cells | sign-off, size and placement |
+| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | sign-off |
+| bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | sign-off |
+| equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl |
+| scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks` |
+| power on the sustained run | none | 65.2 mW, leakage 1.27 mW (estimate) | 76.6 mW, leakage 1.30 mW (estimate) | 65.4 mW, leakage 1.31 mW (estimate) | 60.9 mW, leakage 1.29 mW (estimate) | sign-off, power |
+| wire length | none | 445,597 um | 445,970 um | 520,220 um | 365,174 um | sign-off, routing |
 
 ## Releases
 
