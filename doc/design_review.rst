@@ -650,9 +650,9 @@ checks, the flow patch and the layout's logs, which gave P5 to P12.
    * - P5
      - The section said each gate hangs near its SRAM's lane. Five of the nine gates hang on a first-level
        tree net with six repeaters, the search's limit, and two stand a channel away from their SRAMs. Their
-       clock arrives at 125 to 136 ps against 349 to 384 ps at the registers. The SRAM input pins were the
-       worst hold endpoints at every flow stage (+8.2 ps at a ``wd_in`` after the routed block's repair), on
-       a typical-only SRAM view.
+       clock arrives at 119 to 228 ps against a mean of 349 ps at the registers. The SRAM input pins were the
+       worst hold endpoints at every flow stage, on a typical-only SRAM view; on sign-off's extraction the
+       worst is ``u_sram_0_1`` ``wd_in[1]`` at +8.8 ps at FF (3.0: +20.6 ps).
      - serious
      - The section describes the built structure (taps up to five levels above the lane's gate, one to six
        repeaters), and the run record gives each gate's tap, place, arrival and enable slack, and each SRAM's
