@@ -955,9 +955,10 @@ every cycle, given equal inputs and equal read data. It does not cover the clock
 below do: a copy in which all nine gates take ``enable_q[0]`` also passes it. ``make test-lp-proof`` shows
 it failing on a copy with SRAM 4's write enable taken from ``write_q[5]``, at that pin alone.
 
-In the layout the gate's clock comes from high in the tree (see Layout), about 240 ps before the clock of
-``enable_q``, so the enable has the rest of the cycle, about 600 ps less the gate's setup, and not a full
-cycle. Sign-off's slack check times that path as the gate's clock-gating check, at every corner. The test
+In the layout the gate's clock comes from high in the tree (see Layout), 120 to 230 ps before the registers'
+mean arrival, so the enable has the cycle less that lead and the gate's setup, not a full cycle. Sign-off's
+slack check times that path as the gate's clock-gating check at every corner, and the tightest of the nine
+keeps 291 ps at SS (run record). The test
 enable is timed only by the flow, against 190 ps from the clock as for every other gate of the block, since
 both sign-off modes hold ``scan_en`` constant.
 
