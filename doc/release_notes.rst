@@ -40,7 +40,7 @@ setup at SS, func / shift                +52.6 ps / +519.0 ps (3.0: +17.8 / +502
 hold at FF, both modes                   +5.2 ps (3.0: +4.6 ps)
 clock skew, port registers from the mean 43.0 ps, 18.0 ps (3.0: 90.8 ps, 30.9 ps)
 static drop, VDD / VSS                   1.08% / 1.54% (3.0: 1.15% / 1.65%)
-SRAM read data to lane operand           +502.3 ps (estimate)
+SRAM read data to lane operand           +506.9 ps (estimate)
 latency and interval                     18 cycles, 33 cycles a histogram
 cells, synthesized / placed              25,379 / 34,317, and 605 spare and tie cells (none in use)
 utilization, routed                      60.14%

@@ -89,3 +89,18 @@ inanga_hdn_eco3,setup_slack_ns,0.04707
 inanga_hdn_eco3,synth_cells,25145
 inanga_hdn_eco3,timed_endpoints,23278
 inanga_hdn_eco3,wire_length_um,445597
+inanga_hdn_lp,bench_histogram_interval_cycles,33
+inanga_hdn_lp,bench_latency_cycles,18
+inanga_hdn_lp,cell_area_um2,5227.53
+inanga_hdn_lp,core_area_um2,59663.7
+inanga_hdn_lp,die_area_um2,61837.9
+inanga_hdn_lp,excepted_endpoints,4
+inanga_hdn_lp,exceptions,6
+inanga_hdn_lp,hold_slack_ns,0.005202
+inanga_hdn_lp,max_delays_ns,0.941176
+inanga_hdn_lp,period_ns,0.941176
+inanga_hdn_lp,power_mw,60.8852
+inanga_hdn_lp,setup_slack_ns,0.052563
+inanga_hdn_lp,synth_cells,25379
+inanga_hdn_lp,timed_endpoints,23296
+inanga_hdn_lp,wire_length_um,365174

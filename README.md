@@ -4,14 +4,15 @@ Inanga-HDN is the histogram denoising block of a SPAD time-of-flight depth proce
 pixel's 96-bin histogram by a weighted sum of its 3 x 3 neighborhood and its own filtered histogram from the
 previous frame, with weights that keep depth edges sharp, then finds the two strongest peaks and sends a
 depth in millimetres with every pixel, or a no-return code where the strongest peak is below a configured
-minimum height. It is written in SystemVerilog and closed flat on ASAP7 with nine 2048 x 39 SRAMs, as three
+minimum height. It is written in SystemVerilog and closed flat on ASAP7 with nine 2048 x 39 SRAMs, as four
 designs of the same function and ports: 1.0625 GHz (release 1.3), 1.25 GHz in the same outline and pins
-(release 2.0), and 1.0625 GHz in an outline of 78.6% of the area, with the pins on the same edges in the same
-order (the compact derivative, release 3.0). Each is delivered as a routed block with GDS, LEF, Liberty, scan
-netlist, SPEF, SDC and a list of its spare cells (`make eco3-views`, `make grade-views` and `make
-compact-views`, doc/integration.rst).
+(release 2.0), 1.0625 GHz in an outline of 78.6% of the area, with the pins on the same edges in the same
+order (the compact derivative, release 3.0), and that block with each SRAM's clock gated by its chip enable,
+a drop-in for 3.0 that draws 19% less at the sensor's rate (the low-power derivative, release 3.1). Each is
+delivered as a routed block with GDS, LEF, Liberty, scan netlist, SPEF, SDC and a list of its spare cells
+(`make eco3-views`, `make grade-views`, `make compact-views` and `make lp-views`, doc/integration.rst).
 
-![routed block of release 3.0, supply wires and fill hidden](runs/pictures/s16_compact_routed.png)
+![routed block of release 3.1, supply wires and fill hidden](runs/pictures/s17_lp_routed.png)
 
 ## Targets and results
 
@@ -22,14 +23,17 @@ the second-peak field made in metal only with 18 spare cells on the routed datab
 holds the spares (ECO 2) on release 1.1 (ECO 1, the minimum peak height) on release 1.0. Release 2.0 is the
 1.25 GHz grade: the RTL of 1.3, synthesized and laid out again at 800 ps, with the spares of 1.2 unused.
 Release 3.0 is the compact derivative: the RTL of 1.3, synthesized and laid out again at 941.176 ps in the
-smaller outline, with the spares of 1.2 placed again and unused.
+smaller outline, with the spares of 1.2 placed again and unused. Release 3.1 is the low-power derivative: the
+RTL of 3.0 with a clock gate on each SRAM, laid out again in 3.0's outline and pins.
 
 The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
 9693faf (runs/release_1_3.rst). Those of 2.0 come from run s15, the same command in a clean checkout of commit
 377fc9d, which also rebuilt and signed off 1.0 to 1.3, and whose last two sign-offs were run again as s15b
 (runs/release_2_0.rst, runs/grade_1g25.rst). Those of 3.0 come from run s16, the same command in a clean
 checkout of commit 6f56a31, which rebuilt and signed off all six levels in one run (runs/release_3_0.rst,
-runs/compact.rst). The SRAM has only a typical timing view, so every figure of a path through it is an estimate. Cell counts give
+runs/compact.rst). Those of 3.1 come from run s17, the same command in a clean checkout of commit e9d09c1,
+which rebuilt and signed off all seven levels in one run and measured 3.0 and 3.1 on the sensor-rate run
+(runs/release_3_1.rst, runs/lp.rst). The SRAM has only a typical timing view, so every figure of a path through it is an estimate. Cell counts give
 the spare and tie cells apart, since they serve later fixes and not the size target. The port registers'
 distance from the mean clock arrival is that of sign-off's clocks check at SS (s14, and gs3 on the database
 that s15 rebuilt bit for bit). The project's clock check on the routed block reads 16.3 ps (s14) and 20.5 ps
@@ -41,23 +45,24 @@ that s15 rebuilt bit for bit). The project's clock check on the routed block rea
 |---|---|---|---|---|---|---|
 | clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941.176 ps (1.3, 3.0) and 800 ps (2.0), slack ≥ 0 | +47.1 ps (func), +527.9 ps (shift) | +30.5 ps (func), +397.4 ps (shift) | +17.8 ps (func), +502.1 ps (shift) | +52.6 ps (func), +519.0 ps (shift) | sign-off, slack |
 | hold at FF, 8 ps uncertainty | slack ≥ 0 | +8.5 ps in both modes | +7.1 ps in both modes | +4.6 ps in both modes | +5.2 ps in both modes | sign-off, slack |
-| SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | +438.1 ps (estimate) | +502.3 ps (estimate) | `make check-targets` on each block |
+| SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | +438.1 ps (estimate) | +506.9 ps (estimate) | `make check-targets` on each block |
 | latency, header to first filtered word | ≤ 20 cycles, constant | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | bench, workload run |
 | throughput | ≤ 33 cycles a histogram | 33.0 (32.2 M/s) | 33.0 (37.9 M/s) | 33.0 (32.2 M/s) | 33.0 (32.2 M/s) | bench, workload run |
 | port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | met; port registers within 30.9 ps of the mean clock | met; port registers within 18.0 ps of the mean clock | sign-off, sdc and clocks (s14, gs3, cs4) |
 | static IR drop, bumps on a 45 um grid | ≤ 3% per rail, SRAMs at 3 mW (1.3, 3.0) and 3.53 mW (2.0) | 1.57% VDD (11.0 mV), 1.77% VSS (12.4 mV) | 1.81% (12.7 mV) VDD, 1.86% (13.0 mV) VSS | 1.15% (8.0 mV) VDD, 1.65% (11.6 mV) VSS | 1.08% (7.6 mV) VDD, 1.54% (10.8 mV) VSS | sign-off, ir |
 | SLVT share | ≤ 32% of cells | 15.53% | 20.04% | 18.71% | 18.84% | `make check-targets` |
 | signal layers / power layers | M1–M7 / M8–M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | sign-off routing, floorplan check |
-| drop-in | 2.0: the 1.3 outline, ports, pins and pin order; 3.0: the 1.3 ports and pin order | | 0 changes against the 1.3 DEF | 0 changes of ports and pin order against the 1.3 DEF | 0 changes of ports, pins, pin order and outline against the 3.0 DEF | sign-off, frozen |
+| drop-in | 2.0: the 1.3 outline, ports, pins and pin order; 3.0: the 1.3 ports and pin order; 3.1: the 3.0 outline, ports, pins and pin order | | 0 changes against the 1.3 DEF | 0 changes of ports and pin order against the 1.3 DEF | 0 changes of ports, pins, pin order and outline against the 3.0 DEF | sign-off, frozen |
 | metal-only fix (1.3) | no cell added, removed, moved or resized | 0 changes; 48 nets routed again (at most 115) | | | | sign-off, frozen and goals |
 | spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | 539 and 66 tie cells, all idle, worst distance 72.0 um, every row site within 80.0 um | spare checks |
-| outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | sign-off, goals and placement |
+| outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0, 3.1) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | sign-off, goals and placement |
 | size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | 34,317 placed, and 605 spare and tie cells | sign-off, size and placement |
 | DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | sign-off |
 | bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | sign-off |
 | equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl |
 | scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks` |
 | power on the sustained run | none | 65.2 mW, leakage 1.27 mW (estimate) | 76.6 mW, leakage 1.30 mW (estimate) | 65.4 mW, leakage 1.31 mW (estimate) | 60.9 mW, leakage 1.29 mW (estimate) | sign-off, power |
+| power on the sensor-rate run (50.7 cycles a histogram) | 3.1: SRAM clock saving ≥ 80% of the counted idle edges' 11.66 mW, total ≥ 10% below 3.0, sustained run not above 3.0 | | | 62.3 mW | 50.2 mW (19.3% lower); SRAMs with gates and chains 11.71 mW lower (100.4%) | `make lp-sensor-power`, `make lp-power-targets` |
 | wire length | none | 445,597 um | 445,970 um | 520,220 um | 365,174 um | sign-off, routing |
 
 ## Releases
@@ -72,12 +77,13 @@ and the commit that carries its record.
 | 1.2 | ECO 2, spare cells | c1160e1 | f3f26aa | s13 |
 | 1.3 | ECO 3, second peak in metal only | 9693faf | f8caed6 | s14 |
 | 2.0 | 1.25 GHz grade of 1.3 | 377fc9d | 2e12521 | s15, s15b |
-| 3.0 | compact derivative of 1.3 | 6f56a31 | the commit that adds runs/release_3_0.rst | s16 |
+| 3.0 | compact derivative of 1.3 | 6f56a31 | 0df0f8e | s16 |
+| 3.1 | 3.0 with its SRAM clocks gated | e9d09c1 | the commit that adds runs/release_3_1.rst | s17 |
 
 ## Status
 
-This is release 3.0 (doc/release_notes.rst, runs/release_3_0.rst), and all three designs are signed off. Run
-s16 rebuilt all six levels from a clean checkout of commit 6f56a31 and gave these summary lines:
+This is release 3.1 (doc/release_notes.rst, runs/release_3_1.rst), and all four designs are signed off. Run
+s17 rebuilt all seven levels from a clean checkout of commit e9d09c1 and gave these summary lines:
 
     SIGNOFF PASS inanga_hdn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS inanga_hdn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
@@ -85,11 +91,24 @@ s16 rebuilt all six levels from a clean checkout of commit 6f56a31 and gave thes
     SIGNOFF PASS inanga_hdn_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS inanga_hdn_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS inanga_hdn_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Every project check passed on all six: flow, floorplan on the placed and routed blocks, clock, scan shift,
-targets, four-state, the spare checks, the pin tables and RTL identity of the grade and the derivative, the
-derivative's channel rows and spare reach, and the hand-off views with their read-back checks and the proof
-of the final netlist. signoff/pending is empty.
+Every project check passed on all seven: flow, floorplan on the placed and routed blocks, clock, scan shift,
+targets, four-state, the spare checks, the pin tables and RTL identity of the grade and the compact
+derivative, the channel rows and spare reach of both derivatives, the low-power derivative's SRAM clocks,
+line buffer proof, bench patch and SRAM clock assertions, and the hand-off views with their read-back checks
+and the proof of the final netlist. After the sign-offs, both derivatives' power on the sensor-rate run met
+the power targets. signoff/pending is empty.
+
+Release 3.1 is the low-power derivative. Its sources are patches on those of 3.0 in lp/: the RTL patch puts
+a clock gate, enabled by the SRAM's registered chip enable, on each SRAM's clock; the bench patch only adds
+the `+sensor_rate` pacing of the workload, for the power check; and the flow patch, on top of 3.0's, frees the
+weight unit, the peak stage and the egress from the side strips, where in 3.0 they had cost 4,400 repair and
+hold cells, a third of the wire and a placement that stalled 185 ps short (the causes are measured by `make
+lp-causes`); delays the register tree's early leaves; and hangs each SRAM's gate at the head of its repeater
+chain, kept from repair. The specification (The low-power derivative) gives the plan, the sensor-rate run and
+the saving expected, and runs/lp.rst the base measurement, the causes, the four attempts and 3.1 against
+3.0.
 
 Release 3.0 is the compact derivative. Its sources are patches on those of 1.3 in compact/: the RTL patch is
 empty, because the base measurement in the smaller outline (run c0) closed at global route with no overflow.
@@ -137,14 +156,19 @@ synthesis in build/1g25 and `make grade-views` its views. `make compact-finish` 
 from synthesis in build/compact and `make compact-views` its views; `make compact-base` repeats its base
 measurement in build/compact_base. `signoff run` with signoff/inanga_hdn.toml,
 `signoff/inanga_hdn_eco1.toml`, `signoff/inanga_hdn_eco2.toml`, `signoff/inanga_hdn_eco3.toml`,
-`signoff/inanga_hdn_1g25.toml` and `signoff/inanga_hdn_compact.toml` signs off the six, and `make signoff`
-runs them all.
+`signoff/inanga_hdn_1g25.toml`, `signoff/inanga_hdn_compact.toml` and `signoff/inanga_hdn_lp.toml` signs
+off the seven, and `make signoff` runs them all. `make lp-finish` builds the low-power derivative from
+synthesis in build/lp and `make lp-views` its views; `make lp-sensor-power` measures 3.0 and 3.1 on the
+sensor-rate run (with `signoff/inanga_hdn_compact_sensor.toml` for 3.0's layout), and `make lp-compare`
+measures 3.1 against 3.0.
 
 The mutant draw leaves one survivor on the patched RTL of 1.1, of 1.3 and of the grade, which the bars allow:
 `last_delay_q` without its reset, the survivor of 1.0 too. It is proved to change no output from reset on
 the whole block (`make eco-mutant-proof` and `make eco3-mutant-proof`, runs/eco1.rst), as both of 1.0's
 survivors were (`make mutant-proof`). The grade's RTL is the 1.3 RTL file for file (`make grade-rtl`), so the
-proof of 1.3 holds for it. The same holds for the compact derivative (`make compact-rtl`).
+proof of 1.3 holds for it. The same holds for the compact derivative (`make compact-rtl`). The low-power derivative changes the line
+buffer alone, which `make lp-proof` proves equal to its 1.3 form from reset at every output and every SRAM pin
+but the clock, so its mutant draw leaves the same survivor.
 
 Run records are in [runs/](runs/): the table of runs in runs/runs.csv, the sign-off figures of every level
 in runs/signoff.csv, and a record of each run that decided something. doc/ holds the specification, the
@@ -157,16 +181,19 @@ CI runs the test command through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the 1.0 design, on the
-patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on the compact derivative's design.
-For 1.0, the grade and the derivative it then runs the flow through placement with its constraint, macro
-and supply checks, the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs) and early sign-off of the
-placed DEF, and for the derivative the channel rows against the supply straps. In a clean clone it took
-16 min 20 s on the release commit of 3.0, beside the release run (run ci12), and 17 min 26 s on its record
-commit (run ci13); the derivative's part adds 3 to 4 minutes to the 13 to 14 minutes of 2.0. The patched design of 1.1 is also that of 1.2.
+patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on both derivatives' designs, with the
+low-power derivative's line buffer proof, bench patch check and SRAM clock assertions. For 1.0, the grade and
+both derivatives it then runs the flow through placement with its constraint, macro and supply checks, the
+equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs) and
+early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
+clean clone it took 20 min 1 s on the release commit of 3.1, beside the release run (run ci14); the low-power
+derivative's part adds about 3.5 minutes (2 min 7 s for its bench, mutants, proof and assertions, about
+1.5 minutes for its flow to placement) to the 16 to 17.5 minutes of 3.0. The patched design of 1.1 is also
+that of 1.2.
 
-`make signoff` first checks that the disk has the 70 GB that the six sign-offs' fault checks need (`make
+`make signoff` first checks that the disk has the 80 GB that the seven sign-offs' fault checks need (`make
 check-space`, shown failing by `make test-check-space`). It then builds the 1.0 routed block from synthesis,
-ECO 1 on it, ECO 2 on that and ECO 3 on that, and the 1.25 GHz grade and the compact derivative from
+ECO 1 on it, ECO 2 on that and ECO 3 on that, and the 1.25 GHz grade and both derivatives from
 synthesis. It then runs the project's own checks of each level: flow, floorplan on the
 placed and the routed block, clock skew and insertion, scan shift, SLVT share and SRAM slack, four-state and
 the views (`eco-checks`, `eco-fourstate`, `eco-views` for 1.1; `eco2-checks` with the spare check, and
@@ -174,18 +201,25 @@ the views (`eco-checks`, `eco-fourstate`, `eco-views` for 1.1; `eco2-checks` wit
 `eco3-views` for 1.3; `grade-checks`, with the spare check, the pin table, the RTL identity and the path
 classes, and `grade-views` for 2.0; `compact-checks`, with the spare check, the spare reach from every row
 site, the channel rows against the straps, the pin table, the RTL identity, the room by region and the path
-classes, and `compact-views` for 3.0). Then it runs the six sign-offs one after another (`make eco-signoff`,
-`make eco2-signoff`, `make eco3-signoff`, `make grade-signoff` and `make compact-signoff` for the later
-five). The checks come first,
+classes, and `compact-views` for 3.0; `lp-checks`, with the same checks, the SRAM clocks, the line buffer
+proof, the bench patch and the SRAM clock assertions, and `lp-views` for 3.1). Then it runs the seven
+sign-offs one after another (`make eco-signoff`, `make eco2-signoff`, `make eco3-signoff`, `make
+grade-signoff`, `make compact-signoff` and `make lp-signoff` for the later six), and last measures both
+derivatives on the sensor-rate run and checks the power targets (`make lp-sensor-power`, `make
+lp-power-targets`). The checks come first,
 since the sign-offs' fault checks patch the sources in place. `make signoff SIGNOFF_ARGS=--record` also
 renews runs/signoff.csv. `make ir-estimate` estimates the static drop on the placed design, and `make
 fourstate` runs the four-state simulation after reset. `make test-check-spares`, `make
 test-check-spares-eco3`, `make test-eco2-check-flow`, `make test-compact-channels`, `make
-test-compact-spare-reach` and `make test-compact-pins` show the spare checks, the flow check, the channel
-check, the spare reach and the pin table failing on bad inputs.
+test-compact-spare-reach`, `make test-compact-pins`, `make test-lp-sram-clocks`, `make test-lp-proof`, `make
+test-lp-bench-patch`, `make test-lp-clock-checks`, `make test-lp-power-tables` and `make test-lp-power-targets`
+show the spare checks, the flow check, the channel check, the spare reach, the pin table, the SRAM clock
+check, the line buffer proof, the bench patch check, the SRAM clock assertions, the power tables and the
+power targets failing on bad inputs.
 
 The project needs the installed `signoff` command, which is its sign-off. The block is signed off only by
-`SIGNOFF PASS` from `signoff run signoff/inanga_hdn_compact.toml` (release 3.0), from
+`SIGNOFF PASS` from `signoff run signoff/inanga_hdn_lp.toml` (release 3.1), from
+`signoff/inanga_hdn_compact.toml` (release 3.0), from
 `signoff/inanga_hdn_1g25.toml` (release 2.0), from
 `signoff/inanga_hdn_eco3.toml` (release 1.3) and from the configurations of the databases that 1.3 starts
 from, `signoff/inanga_hdn_eco2.toml` (1.2), `signoff/inanga_hdn_eco1.toml` (1.1) and `signoff/inanga_hdn.toml`
@@ -204,12 +238,13 @@ synthesis, place-and-route, simulation and equivalence tools and their command l
 | constraints/ | SDC by mode (func, shift) |
 | 1g25/ | the 1.25 GHz grade: SDC by mode, design description, RTL and flow patches, pin table and its generator, path-class report, congestion picture, make rules |
 | compact/ | the compact derivative: SDC by mode, design description, RTL and flow patches, base-measurement patch, pin table, spare plan and bump points with their generators, room, channel and spare-reach checks with their bad-input makers, make rules |
+| lp/ | the low-power derivative: SDC by mode, design descriptions, RTL, bench and flow patches, the SRAM clock check and assertions, the line buffer proof's SRAM boxes, the power tables and targets, the congestion map, the measurements of 3.0's causes and of 3.1 against 3.0, make rules |
 | flow/ | the layout flow, one script per stage, and the view scripts |
 | scripts/ | the project's own checks and their bad-input makers |
 | eco/ | ECO 1: the RTL and bench patches, the patched design's description, the netlist patch and the ECO stage |
 | eco2/ | ECO 2: the spare plan, the spare stage and the make rules of its checks |
 | eco3/ | ECO 3: the RTL and bench patches, the fix's gates, the spare map and its generator, the metal-only stage, its picture and make rules |
-| signoff/ | the sign-off configurations of 1.0, of ECO 1 to 3, of the 1.25 GHz grade and of the compact derivative, locked limits and open items |
+| signoff/ | the sign-off configurations of 1.0, of ECO 1 to 3, of the 1.25 GHz grade and of both derivatives (and of 3.0's layout on the sensor-rate run), locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the implementation tools |
