@@ -130,7 +130,7 @@ The tables by group, unit and SRAM are in runs/lp.rst and are those of the relea
 The routed derivative of s17, supply wires and fill hidden.
 
 CI passed on the release commit from a clean clone with an empty home folder (run ci14, 20 min 1 s, beside
-the release run's builds).
+the release run's builds). It passed on the record commit fc3706b too (run ci15, 18 min 53 s, alone).
 
 What the release run did not cover: the fault checks and the mutant proofs of the earlier levels ran as in
 their own releases; the SRAM paths rest on a typical view; the drop assumes the chip's bump grid on the block's

@@ -81,4 +81,5 @@ l4,2026-12-21,low-power attempt 4: ICGx3 gates; the chains' nets kept from repai
 ls1,2026-12-21,whole sign-off of l4: 30 passed; record failed (no row yet); skew 43.0 ps; drop 1.08% VDD and 1.54% VSS; 60.89 mW sustained and 50.25 mW at the sensor's rate,sign-off,52.6,0.0,5.2,0,0,5227.5,34922,60.14,502.3,lp.rst
 ci14a,2026-12-21,commit 9a56be9 from a clean clone (CI; stopped after 12 min 22 s at the grade's flow: its tree did not link lp/ so its make could not read the Makefile),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_1.rst
 ci14,2026-12-21,commit e9d09c1 (release 3.1 commit) from a clean clone (CI; 20 min 1 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_1.rst
+ci15,2026-12-21,commit fc3706b (release 3.1 record) from a clean clone (CI; 18 min 53 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_1.rst
 s17,2026-12-21,release 3.1: make signoff --record from a clean checkout of e9d09c1 (197 min 56 s); all seven sign-offs PASS in one run; power targets pass on the sensor-rate run,sign-off,52.6,0.0,5.2,0,0,5227.5,34922,60.14,506.9,release_3_1.rst

@@ -186,7 +186,8 @@ low-power derivative's line buffer proof, bench patch check and SRAM clock asser
 both derivatives it then runs the flow through placement with its constraint, macro and supply checks, the
 equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs) and
 early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
-clean clone it took 20 min 1 s on the release commit of 3.1, beside the release run (run ci14); the low-power
+clean clone it took 20 min 1 s on the release commit of 3.1, beside the release run (run ci14), and
+18 min 53 s on its record commit fc3706b, alone (run ci15); the low-power
 derivative's part adds about 3.5 minutes (2 min 7 s for its bench, mutants, proof and assertions, about
 1.5 minutes for its flow to placement) to the 16 to 17.5 minutes of 3.0. The patched design of 1.1 is also
 that of 1.2.
