@@ -16,6 +16,7 @@ include 1g25/1g25.mk
 include compact/compact.mk
 include lp/lp.mk
 include lp/bench.mk
+include wide/wide.mk
 $(shell mkdir -p $(FLOW_DIR)/synth)
 
 # Sources come from design.json; SOURCES on the command line replaces them

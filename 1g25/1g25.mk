@@ -9,7 +9,7 @@ GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("1g25/design.json"))["files"]))')
 # Repository entries that the tree takes as they stand
-GRADE_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp design.json doc
+GRADE_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp wide design.json doc
 
 .PHONY: grade-src grade-tree grade-synth grade-place grade-global-route grade-route grade-finish
 

@@ -10,7 +10,7 @@ COMPACT_SRC := build/compact/src
 COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_TREE := $(COMPACT_DIR)/tree
 COMPACT_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("compact/design.json"))["files"]))')
-COMPACT_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp design.json doc
+COMPACT_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp wide design.json doc
 
 .PHONY: compact-src compact-tree compact-synth compact-place compact-global-route compact-route compact-finish
 

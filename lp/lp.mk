@@ -12,7 +12,7 @@ LP_CHECKS := $(LP_DIR)/checks
 LP_VIEWS := $(LP_DIR)/views
 LP_VIEWS_CHECK := $(LP_DIR)/views_check
 LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
-LP_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp design.json doc
+LP_LINKS := Makefile ci.mk checks.mk views.mk tools tests signoff eco eco2 eco3 1g25 compact lp wide design.json doc
 
 .PHONY: lp-src lp-tree lp-synth lp-place lp-cts lp-global-route lp-route lp-finish lp-measure lp-fourstate
 
