@@ -1123,3 +1123,171 @@ failing with the two layouts swapped):
 
 The clock must not be worse than in 3.0: sign-off's skew at most 90.8 ps, the port registers within 30.9 ps of
 the mean, and hold at FF at least +4.6 ps. The run record gives the measured figures.
+
+The wide-memory derivative
+--------------------------
+
+The wide-memory derivative, level ``inanga_hdn_wide``, keeps the line buffer in eight ``fakeram7_256x256``
+SRAMs (256 words of 256 bits, 33.25 x 84 um) instead of nine ``fakeram7_2048x39``. The nine tall SRAMs take
+30,483 um2 of the compact derivative's 59,664 um2 core and fix its floorplan, and each of them is enabled in
+84% of the sustained run's cycles because it delivers one 39-bit word a cycle. A wide SRAM delivers seven
+payloads in one read, so each of the eight is enabled in about one cycle in six, and together they take
+22,344 um2. The derivative builds on the low-power derivative and keeps its gated SRAM clocks. Its outline is
+its own and is fixed at the RTL freeze.
+
+Storage
+~~~~~~~
+
+A pixel takes five rows of one SRAM. A row holds seven 36-bit payloads in bits 36 i + 35 to 36 i
+(slot i), and bits 255 to 252 are zero. Payload 0 is the header's payload and payload 1 + j is bin word j:
+
+=== ========================================= ===============================
+row payloads                                  bin words
+=== ========================================= ===============================
+0   header, bin words 0 to 5                  0 to 5
+1   bin words 6 to 12                         6 to 12
+2   bin words 13 to 19                        13 to 19
+3   bin words 20 to 26                        20 to 26
+4   bin words 27 to 31, then two zero slots   27 to 31
+=== ========================================= ===============================
+
+Tags are not stored. Flush packets write nothing, and a payload's slot tells a header from a bin word.
+
+Pixel (l, c), at line l and column c, lies in SRAM (c + 3 l) mod 8. The line count l starts at 0 with the
+pixel of a restart and advances at every line of the stream, flush lines included. Like 1.3's row slot it
+is not reset at a frame start, because a frame's last line is still read while the next frame's first lines
+are written. Each SRAM is a ring of 51 pixel places (rows 5 p to 5 p + 4 of place p, row 255 unused),
+filled in write order. Each SRAM k keeps a write pointer N(k), its next free place, and the line buffer keeps
+a base B(l mod 4, k) for each SRAM and each of four lines. When line l begins, B(l mod 4, k) takes N(k) for
+every k, and pixel (l, c) lies at place (B(l mod 4, k) + floor(c / 8)) mod 51 of its SRAM k, because the
+columns of one line in one SRAM are eight apart. A restart clears every pointer and base. A pixel packet
+advances its SRAM's pointer, a flush packet advances none.
+
+A window centered on (r, x) reads lines r − 1 to r + 1 while the packet that completes it may already
+write line r + 2 (the window of a line's last pixel is completed by the first pixel of the line after
+next). Four lines are in use then, which is why there are four bases. The base of line r − 2 is replaced
+when line r + 2 begins, and no window reads line r − 2 after that.
+
+Tap (i, j) of the window, at line r − 1 + i and column x − 1 + j, is tap 3 i + j, as in 1.3. It lies in SRAM
+(t + 3 i + j) mod 8, where t = (x − 1 + 3 (r − 1)) mod 8 is the SRAM of the top left tap. Taps 0 to 7 thus
+lie in eight different SRAMs for every width, and SRAM s holds tap (s − t) mod 8. Tap 8, the incoming pixel,
+shares SRAM t with tap 0 and comes from the raw delay line instead. For the window of a line's last pixel,
+taps 2, 5 and 8 lie at column W, outside the image, and the other six still lie in six different SRAMs. In
+every other window the SRAM being written is SRAM t. Between the write of the top left tap and its last read,
+its SRAM takes at most 47 writes (at W = 183), so a ring of 51 places keeps every pixel that a window still
+reads.
+
+Lanes and row registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM holds exactly one tap of each window, so the lanes stay beside their SRAMs and the crossbar rotates
+the weights, not the data, as in 1.3: lane s (``u_lane_<s>``, s = 0 to 7) weights the tap of SRAM s, lane 8
+is the raw lane, which always takes tap 8 from the raw delay line's eighth stage, and lane 9 the prior lane.
+The weight unit is unchanged and receives lane s's tap number, (s − t) mod 8, and 8 for lane 8.
+
+Each SRAM lane has a row register of 252 bits behind a clock gate of its own. It loads the SRAM's read data in
+the cycle after each of its tap's five reads and at no other time, so a header fetch never reaches it. A
+select passes slot (j + 1) mod 7 of the row register in cycle 10 + j to the lane's operand register, which
+holds bin word j in cycle 11 + j as in 1.3. A tap outside the image is not read, and its lane's operand is
+forced to zero, as is every operand after a cut.
+
+The read path of the run records has two parts now: SRAM read data to the row register, which has no logic
+between them, and the row register through the select to the lane's operand register.
+
+Schedule
+~~~~~~~~
+
+Each SRAM makes at most one access a cycle, on a fixed schedule relative to each taken packet's header
+(cycle 0 at the west pins). The cycle of an access is the one in which its address, enables and write data
+are at the SRAM's pins, and its read data is valid in the next cycle.
+
+===== =============================================================================== =====================
+cycle access                                                                          SRAMs
+===== =============================================================================== =====================
+8     read row 0 of each stored tap inside the image                                  up to eight
+9     header fetches for the next window: two, or four at a line wrap                 never the written one
+10    write row 0 of the incoming pixel                                               (c + 3 l) mod 8
+14    read row 1                                                                      as in cycle 8
+17    write row 1                                                                     as in cycle 10
+21    read row 2                                                                      as in cycle 8
+24    write row 2                                                                     as in cycle 10
+28    read row 3                                                                      as in cycle 8
+31    write row 3                                                                     as in cycle 10
+35    read row 4                                                                      as in cycle 8
+36    write row 4                                                                     as in cycle 10
+===== =============================================================================== =====================
+
+The reads keep latency 18. Row n is read two cycles before its first payload is selected, so the new row enters
+the row register as the last payload of the row before leaves it: row 0 is held in cycles 10 to 15, row 1 in
+16 to 22, row 2 in 23 to 29, row 3 in 30 to 36 and row 4 from cycle 37.
+
+The write row register gathers the incoming pixel's payloads from the raw delay line's second stage, where
+payload q is in cycle 3 + q, into slot q mod 7, and clears slots 5 and 6 with payload 28. Each row is then
+complete in exactly one cycle, 10, 17, 24 or 31, and row 4 from cycle 36 until the next header's payload, and
+the SRAM writes it in that cycle straight from the register. Every write of a pixel therefore ends by cycle 40,
+as design review W1 requires: a packet that follows back to back reads the pixel just written from its cycle 8,
+which is cycle 41 of this packet. The register has two copies, one for SRAMs 0 to 3 and one for SRAMs 4 to 7,
+so that only the 36-bit stage crosses the block and each copy drives four SRAMs.
+
+The header fetches read row 0 of a pixel, whose slot 0 is its header, into the header registers in cycle 10.
+Normally the next window moves one column, and only column x + 2 of lines r − 1 and r is new; these two
+pixels lie in SRAMs t + 3 and t + 6, which read taps 3 and 6 of this window. At a line wrap the next window is
+centered on (r + 1, 0) and needs columns 0 and 1 of lines r and r + 1, four pixels in four SRAMs other than the
+written one. A fetch is made only of a pixel that is stored, that is, written since the last restart on a line
+that holds pixels. As in 1.3 the fetches run from the first packet after a restart on, and the restart packet
+itself fetches nothing. The restart packet writes pixel (0, 0) into place 0 of SRAM 0 and reads nothing.
+
+Every access of a packet lies in cycles 8 to 36, and packets are at least 33 cycles apart, so the accesses of
+two packets never meet. Within a packet the reads, the fetches and the writes use different cycles, two
+fetches never use one SRAM, and eight taps never share one, so no SRAM is accessed twice in a cycle.
+
+When a packet is cut at bin word k (the word was due at the pins in cycle k + 1), its accesses up to cycle
+k + 7 are made and none from cycle k + 8 on. The rows read by then are exactly those that hold bin words
+before the cut, the rows whose write falls before cycle k + 8 are written whether complete or not, and a restart
+header that follows at once makes its first access in cycle k + 11 or later. After the cut the block waits for a restart, which clears the line
+buffer, so the incomplete pixel is never read.
+
+In a cycle without access an SRAM's clock gate is closed and its read data holds, and the line buffer takes
+read data only in the cycle after an access. In scan shift ``scan_en`` opens the SRAMs' gates and the row
+registers' gates, and the SRAMs are clocked in every shift cycle with whatever the chains hold, as in the
+low-power derivative, so the block must be reset after scan test.
+
+``make wide-schedule`` runs this schedule, as the RTL does, over every width from 3 to 184 (the run records give
+its result) and fails on two accesses of one SRAM in a cycle, a row not read in its cycle, a row register loaded
+by anything but its tap's read, a write after cycle 40 or on a tap read, a place overwritten before its last
+read, a base replaced while a window still reads its line, and two stored taps of one window in one SRAM.
+
+Names
+~~~~~
+
+=========================================== ==============================================================
+instance or register                        contents
+=========================================== ==============================================================
+``u_line_buffer``                           ``hdn_wide_line_buffer``: bases, pointers, schedule, row and
+                                            write registers, header registers
+``u_line_buffer.u_sram_<k>``                ``hdn_wide_sram``, the wrapper of SRAM k (``u_ram``)
+``u_line_buffer.g_sram_clock[k].u_sram_gate`` SRAM k's clock gate, enabled by ``enable_q[k]``, test enable
+                                            on ``scan_en``
+``u_lane_<s>``                              lane s: SRAM lanes 0 to 7, raw lane 8, prior lane 9
+=========================================== ==============================================================
+
+What stays
+~~~~~~~~~~
+
+The function of release 1.3 cycle for cycle (latency 18 cycles, one histogram per 33 cycles), the ports, the
+port budgets, the clock (941.176 ps in mode ``func``, 10 ns in mode ``shift``), the corners, OCV and
+uncertainty, scan shift at 100 MHz with eight chains, signals on M1 to M7, the SLVT ceiling, 3 mW for each SRAM
+in the drop with at most 3% on each rail, and the spare plan with its 84 um rule, placed again. The pins keep
+their edges and their order on each edge. The 1.3 testbench, its patches and its cases pass unchanged, and
+the reference model is 1.3's.
+
+Verification
+~~~~~~~~~~~~
+
+The line buffer is new, so it has no proof against 1.3's. The schedule check covers the schedule, the locked
+bench covers the block at its ports, and the unit testbench compares the line buffer with the reference model
+in every cycle. The model's windows (``hdn_window``) give, for every sent window, its header edge, the taps
+inside the image, each tap's pixel and the window's cut, and its ring gives each pixel's header fields and
+counts. The unit testbench compares every SRAM lane's and the raw lane's operand in cycles 11 to 42 with the
+counts of that lane's tap, zero for a tap outside the image or a word after the cut, and each tap's peak and
+amplitude at the window's start with the header fields of its pixel, zero outside the image.
