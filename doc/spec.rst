@@ -1163,6 +1163,15 @@ every k, and pixel (l, c) lies at place (B(l mod 4, k) + floor(c / 8)) mod 51 of
 columns of one line in one SRAM are eight apart. A restart clears every pointer and base. A pixel packet
 advances its SRAM's pointer, a flush packet advances none.
 
+Every place that a packet uses is fixed when the packet is taken, in cycle 1, and held for its whole schedule:
+the read place of each tap, the places of its fetches and the place that it writes. The shared state changes in
+the same cycle and in this order: the first packet of a line loads the line's bases from the pointers, the
+written pixel takes its place (the pointer of its SRAM, which for a line's first pixel is also the new base),
+and a pixel packet then advances that pointer. The next packet is taken 33 cycles later at the earliest and
+sees all of it. A restart clears the pointers and bases and sets the line count to 0 when it is taken, and the
+places that the packet before it fixed stay, so a packet that the restart cut still reads its own taps up to
+its last needed row (see the cut rule below).
+
 A window centered on (r, x) reads lines r − 1 to r + 1 while the packet that completes it may already
 write line r + 2 (the window of a line's last pixel is completed by the first pixel of the line after
 next). Four lines are in use then, which is why there are four bases. The base of line r − 2 is replaced
@@ -1244,7 +1253,8 @@ fetches never use one SRAM, and eight taps never share one, so no SRAM is access
 When a packet is cut at bin word k (the word was due at the pins in cycle k + 1), its accesses up to cycle
 k + 7 are made and none from cycle k + 8 on. The rows read by then are exactly those that hold bin words
 before the cut, the rows whose write falls before cycle k + 8 are written whether complete or not, and a restart
-header that follows at once makes its first access in cycle k + 11 or later. After the cut the block waits for a restart, which clears the line
+header that follows at once makes its first access in cycle k + 11 or later. After the cut the block waits
+for a restart, which clears the line
 buffer, so the incomplete pixel is never read.
 
 In a cycle without access an SRAM's clock gate is closed and its read data holds, and the line buffer takes
@@ -1252,8 +1262,11 @@ read data only in the cycle after an access. In scan shift ``scan_en`` opens the
 registers' gates, and the SRAMs are clocked in every shift cycle with whatever the chains hold, as in the
 low-power derivative, so the block must be reset after scan test.
 
-``make wide-schedule`` runs this schedule, as the RTL does, over every width from 3 to 184 (the run records give
-its result) and fails on two accesses of one SRAM in a cycle, a row not read in its cycle, a row register loaded
+``make wide-schedule`` runs this schedule, as the RTL does, over every width from 3 to 184, with streams back to
+back and with every gap from 1 to 40 cycles, frames of 2 to 8 lines back to back (heights that are not a
+multiple of 4 or 8 show a line count wrongly reset at a frame start), flush and configuration packets, cuts at
+every bin word with a restart that follows at once or later, and width changes. The run records give its
+result. It fails on two accesses of one SRAM in a cycle, a row not read in its cycle, a row register loaded
 by anything but its tap's read, a write after cycle 40 or on a tap read, a place overwritten before its last
 read, a base replaced while a window still reads its line, and two stored taps of one window in one SRAM.
 
@@ -1281,6 +1294,32 @@ in the drop with at most 3% on each rail, and the spare plan with its 84 um rule
 their edges and their order on each edge. The 1.3 testbench, its patches and its cases pass unchanged, and
 the reference model is 1.3's.
 
+Size, outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's estimate, before the first synthesis: the row registers (2,016 flops), the write register, the
+bases, the address logic and the selects add about 3,500 cells and 1,100 um2 to the low-power derivative's
+25,379 synthesized cells, whose scan netlist is about 4,300 um2. The outline is the smallest whole number of
+the compact derivative's die steps (6.48 x 4.32 um, 2.16 um core margin, 1.5 to 1) whose core the synthesized
+scan netlist, the SRAMs and the taps fill to at most 60%. At the estimate (5,400 um2 of cells, 22,344 um2 of
+SRAMs, 276 um2 of taps) that is 42 steps, a die of 272.16 x 181.44 um and a core of 267.84 x 177.12 um, 59.0%
+full. Two upright SRAMs with their halos need 176 um of core height, so 42 steps is also the least that the
+floorplan allows. The first synthesis corrects these figures, and the step count is fixed at the RTL freeze.
+
+The SRAMs stand upright in two clusters of four, each of two stacks of two facing each other across a
+channel. The west stack is mirrored so that its pins face east, and the lower SRAM of each stack is mirrored
+north to south, so that the read data pins of both SRAMs meet at the stack's middle height and the clock and
+control pins lie at its ends. The channel holds the cluster's four lanes and row registers beside their
+SRAMs' read data pins. From west to east lie the ingress, delay lines, configuration and weight unit beside the
+input pins, cluster 0 (SRAMs 0 to 3), the raw and prior lanes and the total, cluster 1 (SRAMs 4 to 7), and the
+peak stage and egress beside the output pins. The south pins keep their order but may take a new spacing, so
+that they lie below the channels and the middle region (design review W5).
+
+At full rate each SRAM reads its tap's five rows in a packet, the written SRAM writes five, and the fetches
+add two to four, about 5.9 enabled cycles in 33 for each SRAM (18%, against 84% in the low-power derivative).
+The estimate is about 42 mW on the sustained run against the low-power derivative's 60.9 mW. It rests on the
+SRAM view's clock energy, which is typical-only, and is an estimate until sign-off's power check measures it.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -1290,4 +1329,9 @@ in every cycle. The model's windows (``hdn_window``) give, for every sent window
 inside the image, each tap's pixel and the window's cut, and its ring gives each pixel's header fields and
 counts. The unit testbench compares every SRAM lane's and the raw lane's operand in cycles 11 to 42 with the
 counts of that lane's tap, zero for a tap outside the image or a word after the cut, and each tap's peak and
-amplitude at the window's start with the header fields of its pixel, zero outside the image.
+amplitude at the window's start with the header fields of its pixel, zero outside the image. Its streams use
+the widths 3 to 10, 31 to 33 and 177 to 184 (every residue of W mod 8 at both ends of the range, design review
+W6) and some between, frames of 2 to 8 lines, gaps of 1 to 40 cycles and none, flush and configuration packets,
+width changes with and without flush, framing errors (short packet, early header, stray word, bad tag) and
+restarts, a cut at every bin word followed at once by a restart, and W + 1 flush packets followed at once by a
+restart.
