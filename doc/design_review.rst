@@ -708,6 +708,107 @@ checks, the flow patch and the layout's logs, which gave P5 to P12.
        at sign-off.
      - ``check-clock``; sign-off clocks
 
+The wide-memory derivative
+--------------------------
+
+The plan of the wide-memory derivative was read against the requirements, the released line buffer and its
+specification, the low-power derivative's record and the 256 x 256 SRAM's views, with the storage mapping
+checked by script for every width from 3 to 184, which gave W1 to W6. The specification's section on the
+derivative was then read by one reader against the requirements, the plan and the interface, with the mapping
+and a cycle model of the schedule run by script, which gave W7 to W10. Both came before the derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The last row of a pixel can't be written among the next packet's reads. Fed from the seventh delay
+       stage, row 4 of pixel n is complete only in cycle 41, the cycle in which a packet that follows back to
+       back reads row 0 of the same pixel (tap (+1, 0)) from the same SRAM. Any fixed later write cycle meets
+       the same read after a gap of that many cycles.
+     - serious
+     - Every write of a pixel ends by cycle 40 and misses its SRAM's tap reads (8, 14, 21, 28, 35). The write
+       row register is fed from the raw delay line's second stage and writes in cycles 10, 17, 24, 31 and 36.
+     - ``make wide-schedule``, back to back and with every gap up to 40 cycles, seen failing with row 4
+       written in cycle 41 (``make test-wide-schedule``); the unit testbench; the bench assertion on write
+       cycles; the sustained run
+   * - W2
+     - A header fetch overwrites a row register. Every lane's row register is in use from cycle 10 to 41, and
+       a fetch must end by cycle 32. A fetch of (l − 2, c + 1) in cycle 12 from the SRAM that holds tap
+       (0, −1) would give bin words 4 and 5 of that tap from the fetched pixel.
+     - serious
+     - Only the tap's five reads load the row register. A fetch's header goes from the read data to the header
+       registers, in cycle 9 of the schedule.
+     - ``make wide-schedule``, seen failing on a fetch into the row register; the bench assertion that a row
+       register loads only after its tap's read; the unit testbench
+   * - W3
+     - Four lines are in use at a line wrap, not three. At W = 16, packet (3, 0) completes the window of
+       (1, 15) and reads (0, 14) from SRAM 6 at place 1. If line 3's base replaces line 0's when line 3
+       begins, the read goes to place 7, which holds no pixel of line 0.
+     - serious
+     - One base for each SRAM and each of four lines.
+     - ``make wide-schedule`` at every width, seen failing with three bases; unit testbench widths 3 to 10
+       and 177 to 184
+   * - W4
+     - The area estimate used a routed cell area where the rule asks for the synthesized scan netlist. By the
+       rule the outline is 42 steps, not 43, and then the core is 177.12 um high against 176 um for two
+       stacked SRAMs with halos.
+     - minor
+     - The basis is named (the synthesized scan netlist). The step count comes from the first synthesis and
+       is fixed at the RTL freeze.
+     - the outline table of the first synthesis (run record); the floorplan check
+   * - W5
+     - The south pins can't keep their spacing and lie clear of the stacks. Nineteen pins at the released
+       spacing span 119.7 um, and about five fall under each pair of stacks.
+     - minor
+     - The south pins keep their order and may take a new spacing, which the interface gives.
+     - the floorplan check of pin edges; the pin order against release 3.1 in the run record
+   * - W6
+     - The unit testbench widths missed the residue W mod 8 = 2 (W = 10 or 178), at which a line's first
+       pixel is written into the SRAM that holds the wrap window's tap (l − 3, W − 1) at its last read.
+     - minor
+     - Every residue of W mod 8 at both ends of the range (3 to 10 and 177 to 184), and 31 to 33.
+     - the unit testbench
+   * - W7
+     - The section gave no cycle for any change of the shared state. At W = 32 packet (5, 10) is cut at bin
+       word 31 by a restart header in its cycle 32, and its row 4 reads in cycle 35 are still needed for bin
+       words 27 to 30 of window (4, 9). A restart's clear seen by those reads moves them from places 13 to 21
+       to place 1, which holds pixels of line 0. A pointer that advanced only with the last write (cycle 36)
+       would give the next line's base, loaded at the next packet's take, a place too few, and at W = 32 pixel
+       (1, 4) would overwrite (0, 31) while four windows still read it.
+     - serious
+     - Every place of a packet is fixed at its take (cycle 1) and held. Bases load, the written place is
+       taken and the pointer advances in that order at the take, and a restart's clear leaves the places
+       already fixed.
+     - the unit testbench's cuts at every bin word followed at once by a restart, and flush followed at once
+       by a restart; ``make wide-schedule``; the sustained run
+   * - W8
+     - The bench's frames of 8 lines (and the sensor's 240) give the same 3 l mod 8 and l mod 4 whether or not
+       the line count restarts at each frame, so the fault of finding 2 would pass every run. At H = 6,
+       frame 2's first line would replace the base of frame 1's line 4 while windows (5, 0 to 31) and (4, 31)
+       still read it.
+     - minor
+     - Frames of 2 to 8 lines, back to back, in the schedule check and the unit testbench.
+     - ``make wide-schedule``; the unit testbench
+   * - W9
+     - The section named no streams for the schedule check and the unit testbench and dropped W6's widths.
+     - minor
+     - Both streams are listed in the section.
+     - the logs of both checks, which name the streams that they ran
+   * - W10
+     - The interface said the pins keep their spacing in every release and had no entry for the derivative,
+       so W5's fix was not written down. The section also dropped the plan's outline rule, floorplan and power
+       estimate.
+     - minor
+     - The section gives the outline rule, the floorplan and the power estimate as estimates, and the
+       interface gives the derivative's pin positions at the RTL freeze.
+     - the floorplan check; the outline table at the RTL freeze
+
 Noted without a fault
 ---------------------
 
