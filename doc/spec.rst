@@ -1183,8 +1183,8 @@ lie in eight different SRAMs for every width, and SRAM s holds tap (s − t) mod
 shares SRAM t with tap 0 and comes from the raw delay line instead. For the window of a line's last pixel,
 taps 2, 5 and 8 lie at column W, outside the image, and the other six still lie in six different SRAMs. In
 every other window the SRAM being written is SRAM t. Between the write of the top left tap and its last read,
-its SRAM takes at most 47 writes (at W = 183), so a ring of 51 places keeps every pixel that a window still
-reads.
+its SRAM takes at most 47 writes (at W = 183 and 184), so a ring of 51 places keeps every pixel that a window
+still reads.
 
 Lanes and row registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1244,7 +1244,9 @@ pixels lie in SRAMs t + 3 and t + 6, which read taps 3 and 6 of this window. At 
 centered on (r + 1, 0) and needs columns 0 and 1 of lines r and r + 1, four pixels in four SRAMs other than the
 written one. A fetch is made only of a pixel that is stored, that is, written since the last restart on a line
 that holds pixels. As in 1.3 the fetches run from the first packet after a restart on, and the restart packet
-itself fetches nothing. The restart packet writes pixel (0, 0) into place 0 of SRAM 0 and reads nothing.
+itself fetches nothing. The restart packet writes pixel (0, 0) into place 0 of SRAM 0 and reads nothing. A window that is not sent
+(centered on a flush packet, or one of the first W + 1 after a restart) reads nothing either, but its packet
+still fetches every stored pixel that the next window needs.
 
 Every access of a packet lies in cycles 8 to 36, and packets are at least 33 cycles apart, so the accesses of
 two packets never meet. Within a packet the reads, the fetches and the writes use different cycles, two
