@@ -1160,15 +1160,18 @@ are written. Each SRAM is a ring of 51 pixel places (rows 5 p to 5 p + 4 of plac
 filled in write order. Each SRAM k keeps a write pointer N(k), its next free place, and the line buffer keeps
 a base B(l mod 4, k) for each SRAM and each of four lines. When line l begins, B(l mod 4, k) takes N(k) for
 every k, and pixel (l, c) lies at place (B(l mod 4, k) + floor(c / 8)) mod 51 of its SRAM k, because the
-columns of one line in one SRAM are eight apart. A restart clears every pointer and base. A pixel packet
+columns of one line in one SRAM are eight apart. A pixel packet
 advances its SRAM's pointer, a flush packet advances none.
 
-Every place that a packet uses is fixed when the packet is taken, in cycle 1, and held for its whole schedule:
-the read place of each tap, the places of its fetches and the place that it writes. The shared state changes in
+Every place that a packet uses comes from the line buffer's state as the packet is taken, in cycle 1, and is
+held for its whole schedule: the read place of each tap, the places of its fetches and the place that it
+writes. The RTL works the places out in three registered steps after each packet and copies them into the
+packet's own plan in its cycle 2. The shared state changes in
 the same cycle and in this order: the first packet of a line loads the line's bases from the pointers, the
 written pixel takes its place (the pointer of its SRAM, which for a line's first pixel is also the new base),
 and a pixel packet then advances that pointer. The next packet is taken 33 cycles later at the earliest and
-sees all of it. A restart clears the pointers and bases and sets the line count to 0 when it is taken, and the
+sees all of it. A restart clears the pointers and line 0's bases, marks lines 1 to 3 empty (their bases are loaded before any
+read) and sets the line count to 0 when it is taken, and the
 places that the packet before it fixed stay, so a packet that the restart cut still reads its own taps up to
 its last needed row (see the cut rule below).
 

@@ -23,6 +23,6 @@ wide-src: lp-src
 
 # Four-state run of the derivative's RTL
 .PHONY: wide-fourstate
-wide-fourstate: private SOURCES = $(WIDE_SOURCES)
+wide-fourstate: private SOURCES = wide/tb/fakeram7_256x256.sv $(WIDE_SOURCES)
 wide-fourstate: wide-src
 	$(FOURSTATE_CMD)
