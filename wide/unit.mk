@@ -66,6 +66,8 @@ wide-assertions: wide-src
 #   gate_open     SRAM 4's clock gate is always open
 #   fetch_read    every fetch also runs in the tap read cycles, so an SRAM has two roles in one cycle
 #   late_row      row 4 is written in cycle 37
+#   spare_slots   bit 1 of the gathered row's count is inverted whenever it holds, so row 4's spare slots 5 and 6
+#                 are not cleared (mutant 91 of sign-off's draw, which no run at the ports can see)
 WIDE_BAD_FILE_fetch_row := hdn_wide_line_buffer.sv
 WIDE_BAD_fetch_row := s/row_load_q <= read_q;/row_load_q <= read_q | fetch_q;/
 WIDE_BAD_FILE_stage7 := inanga_hdn.sv
@@ -84,6 +86,8 @@ WIDE_BAD_FILE_fetch_read := hdn_wide_line_buffer.sv
 WIDE_BAD_fetch_read := s/fetch_access\[sram\] = live \& fetch_next/fetch_access[sram] = live \& (fetch_next | read_next)/
 WIDE_BAD_FILE_late_row := hdn_wide_line_buffer.sv
 WIDE_BAD_late_row := s/6'd36: begin/6'd37: begin/
+WIDE_BAD_FILE_spare_slots := hdn_wide_line_buffer.sv
+WIDE_BAD_spare_slots := s/gather_row_q <= gather_row_q + 3'd1;/gather_row_q <= gather_row_q + 3'd1; end else begin gather_row_q <= gather_row_q ^ 3'b010;/
 
 # $(call wide_bad_copy,NAME,FOLDER): the derivative's RTL in FOLDER/NAME/rtl with the bad copy's change, which
 # must change its file
@@ -117,12 +121,13 @@ test-wide-unit-bench: wide-src
 	@echo "TEST WIDE UNIT BENCH PASS: the unit bench fails on each of the $(words $(WIDE_UNIT_BAD)) bad copies"
 
 WIDE_ASSERT_TEST := $(WIDE_DIR)/assertions_test
-WIDE_ASSERT_BAD := gate_open fetch_row stage7 fetch_read late_row
+WIDE_ASSERT_BAD := gate_open fetch_row stage7 fetch_read late_row spare_slots
 WIDE_ASSERT_SAYS_gate_open := SRAM clock 4:
 WIDE_ASSERT_SAYS_fetch_row := loaded in a cycle not after its tap.s read (after a header fetch)
 WIDE_ASSERT_SAYS_stage7 := written with
 WIDE_ASSERT_SAYS_fetch_read := read and fetch in one cycle
 WIDE_ASSERT_SAYS_late_row := written in cycle 37 of its packet
+WIDE_ASSERT_SAYS_spare_slots := in slot 5, payload 33
 
 test-wide-assertions: wide-src
 	@rm -rf $(WIDE_ASSERT_TEST) && mkdir -p $(WIDE_ASSERT_TEST)
