@@ -1,12 +1,14 @@
 # Continuous integration: the bench with its coverage and mutants, for the 1.0 design, for the patched designs
-# of ECO 1 and ECO 3, for the 1.25 GHz grade, the compact derivative and the low-power derivative; for 1.0, the
-# grade and both derivatives, the flow through placement with its checks, equivalence of the placed netlist with
+# of ECO 1 and ECO 3, for the 1.25 GHz grade and the compact, low-power and wide-memory derivatives; for 1.0, the
+# grade and the three derivatives, the flow through placement with its checks, equivalence of the placed netlist with
 # the RTL, and early sign-off of the placed DEF; for the low-power derivative also the proof of its line buffer,
-# its bench patch and its SRAM clock assertions. Coverage runs since the RTL freeze.
+# its bench patch and its SRAM clock assertions; for the wide-memory derivative also its schedule check, unit
+# testbench and bench assertions. Coverage runs since the RTL freeze.
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-grade ci-compact-bench ci-compact ci-lp-bench ci-lp
+.PHONY: ci ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-grade ci-compact-bench ci-compact ci-lp-bench ci-lp \
+	ci-wide-bench ci-wide
 
 ci-bench:
 	signoff run signoff/inanga_hdn.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -61,7 +63,20 @@ ci-lp: lp-src lp-tree
 	$(MAKE) --no-print-directory lp-channels-placed
 	signoff run -j $(THREADS) signoff/inanga_hdn_lp.toml --early $(LP_FLOW)/5_place.def --out $(CI_DIR)/lp_early
 
-ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench ci-lp-bench
+# The wide-memory derivative's RTL: its lock, design, bench, coverage and mutants, the schedule check, the line
+# buffer's unit testbench and the bench assertions
+ci-wide-bench: wide-src
+	signoff run signoff/inanga_hdn_wide.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/wide_bench
+	$(MAKE) --no-print-directory wide-schedule
+	$(MAKE) --no-print-directory wide-unit-bench
+	$(MAKE) --no-print-directory wide-assertions
+
+# The wide-memory derivative's flow through placement with its checks, the channel rows, equivalence of its placed
+# netlist with its RTL, and early sign-off of its placed DEF
+ci-wide: wide-src wide-tree
+	$(MAKE) --no-print-directory wide-checks-placed
+
+ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench ci-lp-bench ci-wide-bench
 	$(MAKE) ci-flow test-ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan test-check-floorplan
@@ -69,3 +84,4 @@ ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench ci-lp-be
 	$(MAKE) ci-grade
 	$(MAKE) ci-compact
 	$(MAKE) ci-lp
+	$(MAKE) ci-wide
