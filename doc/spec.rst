@@ -1309,7 +1309,30 @@ the compact derivative's die steps (6.48 x 4.32 um, 2.16 um core margin, 1.5 to 
 scan netlist, the SRAMs and the taps fill to at most 60%. At the estimate (5,400 um2 of cells, 22,344 um2 of
 SRAMs, 276 um2 of taps) that is 42 steps, a die of 272.16 x 181.44 um and a core of 267.84 x 177.12 um, 59.0%
 full. Two upright SRAMs with their halos need 176 um of core height, so 42 steps is also the least that the
-floorplan allows. The first synthesis corrects these figures, and the step count is fixed at the RTL freeze.
+floorplan allows.
+
+The first synthesis of the derivative's RTL (``make wide-outline``, run record) gave 29,946 cells with 8,319
+flip-flops, 4,567 cells more than the low-power derivative's 25,379, and a scan netlist of 5,475.9 um2, 1,225.9
+um2 more than its 4,250.0 um2. The line buffer alone grew by 3,871 cells and 1,111.2 um2, and its flip-flops
+from 710 to 3,492. The planned size is corrected to about 30,000 cells. With the SRAMs and 276.4 um2 of taps,
+42 steps give a core 59.23% full and 41 steps 62.21%, so the outline stays at 42 steps, a die of 272.16 x
+181.44 um and a core of 267.84 x 177.12 um.
+
+========================= ============== ==============
+========================== ================ ================
+unit                       3.1 cells/um2    wide cells/um2
+========================== ================ ================
+line buffer                3,064 / 485.7    6,935 / 1,596.9
+weight unit                5,616 / 760.7    5,599 / 761.5
+configuration              2,213 / 621.8    2,211 / 621.9
+peak stage                 2,153 / 304.6    2,129 / 302.4
+accumulate array           1,363 / 241.5    1,365 / 241.9
+egress                     1,000 / 201.4    1,001 / 201.7
+ten lanes                  8,301 / 1,300.8  9,044 / 1,416.6
+delay lines                1,251 / 259.1    1,248 / 258.6
+ingress, reset, top, ports 418 / 74.5       414 / 74.2
+total                      25,379 / 4,250.0 29,946 / 5,475.9
+========================== ================ ================
 
 The SRAMs stand upright in two clusters of four, each of two stacks of two facing each other across a
 channel. The west stack is mirrored so that its pins face east, and the lower SRAM of each stack is mirrored
