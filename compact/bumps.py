@@ -5,9 +5,12 @@ The chip feeds each supply through bumps on a 45 um grid, VDD at (22.5 + 45 i, 2
 by half a pitch in both directions, over the block's own origin as for release 1.3. A bump's 16 um pad lands on
 every M9 strap of its net whose centre lies under it (VDD straps at x = 9.16 + 10 k um, VSS at 4.16 + 10 k um),
 and each such strap gets a source point at the bump's height. Bumps whose centre lies beyond the straps' ends
-are left out.
+are left out. The die defaults to the compact derivative's, and another is given as width and height in um
+(the wide-memory derivative's: 272.16 181.44).
 """
-DIE = (304.56, 203.04)
+import sys
+
+DIE = tuple(float(size) for size in sys.argv[1:3]) if len(sys.argv) == 3 else (304.56, 203.04)
 CORE_MARGIN = 2.16
 PITCH, PAD = 45.0, 16.0
 FIRST_STRAP = {"VDD": 9.16, "VSS": 4.16}
