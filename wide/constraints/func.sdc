@@ -1,4 +1,4 @@
-# inanga_hdn, compact derivative with gated SRAM clocks, functional mode (ps, fF)
+# inanga_hdn, wide-memory derivative, functional mode (ps, fF)
 
 # Clock
 # Behind the clock tree the flow sets ::clock_tree_built and reads this file again.
