@@ -1314,9 +1314,9 @@ floorplan allows.
 The first synthesis of the derivative's RTL (``make wide-outline``, run record) gave 29,946 cells with 8,319
 flip-flops, 4,567 cells more than the low-power derivative's 25,379, and a scan netlist of 5,475.9 um2, 1,225.9
 um2 more than its 4,250.0 um2. The line buffer alone grew by 3,871 cells and 1,111.2 um2, and its flip-flops
-from 710 to 3,492. The planned size is corrected to about 30,000 cells. With the SRAMs and 276.4 um2 of taps,
-42 steps give a core 59.23% full and 41 steps 62.21%, so the outline stays at 42 steps, a die of 272.16 x
-181.44 um and a core of 267.84 x 177.12 um.
+from 710 to 3,492. The planned size is corrected to about 30,000 cells. With the SRAMs and the 127.9 um2 of
+the placement's 4,385 tap and end cells, 42 steps give a core 58.91% full and 41 steps 61.88%, so the outline
+stays at 42 steps, a die of 272.16 x 181.44 um and a core of 267.84 x 177.12 um.
 
 ========================= ============== ==============
 ========================== ================ ================
