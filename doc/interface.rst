@@ -44,18 +44,23 @@ carries the scan chains' last flip-flops, which the receiver must ignore.
 Outline and pin positions
 -------------------------
 
-The pins of each edge lie in one group, in the same order and at the same spacing in every release. Only the
-outline and the groups' places differ. Positions are the pins' centres from the block's origin, along the
+The pins of each edge lie in the same order in every release and the wide-memory derivative. In every release
+they lie in one group at the same spacing, and only the outline and the groups' places differ. The
+wide-memory derivative's SRAM stacks take the core's whole height, so its south pins lie in three groups at
+a spacing of their own, under the first cluster's channel, the region between the clusters and the second
+cluster's channel. Positions are the pins' centres from the block's origin, along the
 edge (the abstract in the views gives every pin).
 
-============================ ========================================= ==============================================
-item                         releases 1.0 to 2.0                       release 3.0 (compact derivative)
-============================ ========================================= ==============================================
-die                          343.44 x 228.96 um                        304.56 x 203.04 um
-west edge, 80 pins on M4     y = 29.340 to 55.644                      y = 24.540 to 50.844
-east edge, 40 pins on M4     y = 37.884 to 49.788                      y = 32.940 to 44.844
-south edge, 19 pins on M5    x = 111.804 to 231.516, ``clk`` 169.788   x = 92.364 to 212.076, ``clk`` 150.348
-============================ ========================================= ==============================================
+============================ ========================================= ============================================== ================================================
+item                         releases 1.0 to 2.0                       releases 3.0 and 3.1                           wide-memory derivative (trial layout)
+============================ ========================================= ============================================== ================================================
+die                          343.44 x 228.96 um                        304.56 x 203.04 um                             272.16 x 181.44 um
+west edge, 80 pins on M4     y = 29.340 to 55.644                      y = 24.540 to 50.844                           y = 77.580 to 103.884
+east edge, 40 pins on M4     y = 37.884 to 49.788                      y = 32.940 to 44.844                           y = 84.780 to 96.684
+south edge, 19 pins on M5    x = 111.804 to 231.516, ``clk`` 169.788   x = 92.364 to 212.076, ``clk`` 150.348         x = 68.364 to 75.084 (8 pins), 135.276 to
+                                                                                                                      142.956 (9 pins, ``clk`` first), 206.028 to
+                                                                                                                      206.988 (2 pins), 0.96 um apart in a group
+============================ ========================================= ============================================== ================================================
 
 Words and tags
 --------------

@@ -1348,6 +1348,36 @@ add two to four, about 5.9 enabled cycles in 33 for each SRAM (18%, against 84% 
 The estimate is about 42 mW on the sustained run against the low-power derivative's 60.9 mW. It rests on the
 SRAM view's clock energy, which is typical-only, and is an estimate until sign-off's power check measures it.
 
+Layout
+~~~~~~
+
+The trial layout follows the floorplan above with these choices, each judged at global route (run record).
+Cluster 0 holds SRAMs 0 and 1 in its west stack and 2 and 3 in its east stack, and cluster 1 holds 4 and 5 and
+6 and 7, the even SRAM of each stack at the bottom. The lower SRAMs stand 0.024 um above the placement grid,
+because mirrored north to south on the grid every pin centre lay half an M4 pitch off the tracks and the router
+found no access to 2,076 pins. Each channel's rows are 24.5 um wide (x = 59.44 to 83.97 um and 194.23 to
+218.75 um), from one M9 strap centre to another, the rows west of the clusters 20.0 um, between them 35.8 um
+and east of them 14.0 um.
+
+During global placement the input units and both delay lines are held west of the clusters; the
+configuration, weight unit, accumulate array and lanes 8 and 9 between the clusters, so that the
+configuration's 560 bits of range tables and thresholds reach the weight unit without crossing a stack; and
+each channel half its two lanes with their row registers. East-west wires can cross a stack only on M6, since
+the SRAMs block M1 to M4 and the stacks take the core's whole height, so these crossings are the floorplan's
+scarce resource. The regions are dropped after global placement. Kept through detailed placement, they kept
+the clock buffers, which belong to no region, out of the middle region, and the configuration's leaves
+arrived up to 107 ps late (skew 165 ps, 7,555 hold buffers after the tree stage); dropped, the builder's skew
+was 21 ps. Each SRAM's clock is set 60 ps at SS ahead of its earliest input register, because the SRAM's
+inputs need about 55 ps of hold and its write data comes from registers at the same arrival. The M8 straps lie
+at 8.5 + 10 k um up to 168.5 um, each within one SRAM's span or in the gap between stacked SRAMs, since a strap
+that crossed a lower SRAM's top edge shorted VDD to VSS on M8.
+
+The west pins are centred on the west edge (y = 77.58 to 103.88 um) and the east pins on the east edge
+(y = 84.78 to 96.68 um), each group with its old tracks and spacing. The south pins keep their order in three
+groups at a spacing of 0.96 um: ``scan_in[0]`` to ``scan_in[5]``, ``scan_en`` and ``rst_n`` under channel 0
+(x = 68.36 to 75.08 um), ``clk`` and the scan outputs between the clusters (x = 135.28 to 142.96 um), and
+``scan_in[6]`` and ``scan_in[7]`` under channel 1 (x = 206.03 to 206.99 um). The spare plan has ten islands.
+
 Verification
 ~~~~~~~~~~~~
 
