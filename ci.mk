@@ -76,7 +76,14 @@ ci-wide-bench: wide-src
 ci-wide: wide-src wide-tree
 	$(MAKE) --no-print-directory wide-checks-placed
 
-ci: ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench ci-lp-bench ci-wide-bench
+# The seven levels' benches two at a time, since one bench run of sign-off keeps fewer cores busy than the
+# machine has; each level's output is printed together
+CI_BENCHES := ci-bench ci-eco-bench ci-eco3-bench ci-grade-bench ci-compact-bench ci-lp-bench ci-wide-bench
+.PHONY: ci-benches
+ci-benches:
+	$(MAKE) --no-print-directory -j2 --output-sync=target $(CI_BENCHES)
+
+ci: ci-benches
 	$(MAKE) ci-flow test-ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan test-check-floorplan
