@@ -767,7 +767,8 @@ and a cycle model of the schedule run by script, which gave W7 to W10. Both came
        spacing span 119.7 um, and about five fall under each pair of stacks.
      - minor
      - The south pins keep their order and may take a new spacing, which the interface gives.
-     - the floorplan check of pin edges; the pin order against release 3.1 in the run record
+     - the floorplan check of pin edges; the routed pins against the derivative's pin table and its order
+       against release 3.1's on every edge (run record)
    * - W6
      - The unit testbench widths missed the residue W mod 8 = 2 (W = 10 or 178), at which a line's first
        pixel is written into the SRAM that holds the wrap window's tap (l − 3, W − 1) at its last read.

@@ -83,3 +83,11 @@ ci14a,2026-12-21,commit 9a56be9 from a clean clone (CI; stopped after 12 min 22 
 ci14,2026-12-21,commit e9d09c1 (release 3.1 commit) from a clean clone (CI; 20 min 1 s beside the release run),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_1.rst
 ci15,2026-12-21,commit fc3706b (release 3.1 record) from a clean clone (CI; 18 min 53 s),5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_3_1.rst
 s17,2026-12-21,release 3.1: make signoff --record from a clean checkout of e9d09c1 (197 min 56 s); all seven sign-offs PASS in one run; power targets pass on the sensor-rate run,sign-off,52.6,0.0,5.2,0,0,5227.5,34922,60.14,506.9,release_3_1.rst
+wt1,2026-12-21,wide-memory attempt 1: the plan's floorplan with regions for the lanes only (RTL 0ef276f; uncommitted scripts); global route stopped (GRT-0116 at channel 0's south end),6_cts,18.1,0.0,5.2,,,,43159,,445.6,wide.rst
+wt2,2026-12-21,wide-memory attempt 2: regions by data flow (configuration; weight unit and accumulate between the clusters; row registers with their lanes); skew 165 ps by the builder (uncommitted scripts),7_global_route,0.7,0.0,-20.3,0,,7266.8,47678,62.68,554.2,wide.rst
+wt3,2026-12-21,wide-memory attempt 3: regions dropped after global placement; SRAM clocks 60 ps ahead of their input registers (uncommitted scripts),7_global_route,27.4,0.0,7.3,0,,6530.4,39314,61.12,568.6,wide.rst
+wf1,2026-12-21,wide-memory full pass 1 on wt3: detailed route stopped (2076 pins of the lower SRAMs without access; uncommitted scripts),7_global_route,27.4,0.0,7.3,0,,6530.4,39314,61.12,568.6,wide.rst
+wf2,2026-12-21,wide-memory full pass 2: lower SRAMs on the M4 tracks; 14 VDD-VSS shorts on M8 over the lower SRAMs' top edge (uncommitted scripts),9_finish,42.0,0.0,8.0,0,14,6478.6,39591,61.02,577.8,wide.rst
+wf3,2026-12-21,wide-memory full pass 3: M8 straps clear of the SRAM edges; three spare types 84.7 to 84.9 um from cells (uncommitted scripts),9_finish,37.5,0.0,7.1,0,0,,,,,wide.rst
+wf4,2026-12-21,wide-memory full pass 4: spare islands moved (scripts of 58941ba; RTL 0ef276f); read path halves +663.0 and +585.1 ps,9_finish,39.1,0.0,7.0,0,0,6723.9,42048,61.54,585.1,wide.rst
+ws1,2026-12-21,whole sign-off of wf4: 28 passed; failed ir (VSS 3.26% at the west strip's bottom) and record (no row yet); skew 29.1 ps; drop 1.69% VDD; 41.57 mW sustained,sign-off,51.5,0.0,6.9,0,0,6723.9,42048,61.54,585.1,wide.rst

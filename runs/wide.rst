@@ -1,0 +1,237 @@
+The wide-memory derivative to its RTL freeze
+=============================================
+
+The wide-memory derivative keeps release 3.1's function with the line buffer in eight ``fakeram7_256x256``
+SRAMs instead of nine ``fakeram7_2048x39`` (specification, The wide-memory derivative). This record gives
+the checks of the new line buffer, the first synthesis by unit and the outline, the trial layouts with what
+limited each, and the first full pass with its sign-off. Every layout run used 8 threads and went from
+synthesis to GDS in 2 to 3 minutes. Flow figures come from the stage logs (SS for setup, FF for hold), sign-off
+figures from ``report.json`` of run ws1. Figures through the SRAMs are estimates, since the SRAM has a typical
+view only.
+
+Line buffer checks
+------------------
+
+The schedule check (``make wide-schedule``) runs the specification's schedule over every width from 3 to 184
+and passed in 16 s on 4 processes::
+
+    widths 3 to 184 (182)
+    raw packets 386582, stream packets 384331, windows sent 302905 (402 cut)
+    SRAM accesses checked 11562526, row register loads 9326758, row register spans 9326758
+    restarts 1220, framing errors 760, cut stream packets 599
+    gaps 1 to 40 each at 28 or more widths, cut windows at each bin word 0 to 31 at 10 or more widths
+    largest ring occupancy (writes into an SRAM between a pixel's write and its last read) 47 of 51 places at W = 183, 184
+    SCHEDULE CHECK PASS 182 widths, 384331 packets, 302905 windows, 11562526 accesses, ring occupancy at most 47 of 51
+
+``make test-wide-schedule`` shows it failing on each of seven planted faults, among them the three that the
+design review names::
+
+    late_write: FAIL W=3 packet 0 (pixel 0, 0) cycle 74 SRAM 0: write after cycle 40: row 4 in cycle 41
+    fetch_row: FAIL W=3 packet 3 (pixel 1, 0) cycle 142 SRAM 0: row register loaded by a header fetch (fetch of row 0 of (0, 0))
+    three_bases: FAIL W=5 packet 15 (pixel 3, 0) cycle 7294 line buffer: base replaced while a window reads its line: ...
+
+The other four are a ring of 46 places, fetches in a read cycle, the cut rule ignored and bases looked up at
+each access instead of at the take. The last is the failing case of design review W7.
+
+The locked bench passes on the derivative's RTL, all twelve runs with latency 18 and interval 33, and so do
+the four-state run (``make wide-fourstate``, 0 unknown outputs) and sign-off's gate-level runs (ws1). The unit
+testbench (``make wide-unit-bench``) ran 17 runs, widths 3 to 10, 30 to 34, 177 to 184 and between, with 1,347,815
+cycles, 23,290 windows, 6,706,008 operand and 419,220 tap header comparisons, and passed. The bench assertions
+(``make wide-assertions``) passed on the twelve runs and the sensor-rate run, with the SRAMs enabled in 4.9 to
+15.3% of the cycles (15.3% on the sustained run, against 84% in release 3.1). Both were seen failing on bad
+copies of the RTL (``make test-wide-unit-bench``, ``make test-wide-assertions``): a fetch into a row register,
+the write register fed from the seventh stage, a base replaced two lines early, fetches a column too far, a
+ring of 46 places, a restart that retimes a cut packet's select, a gate held open, fetches in read cycles and
+row 4 written in cycle 37.
+
+The unit testbench found one fault in the first version of the RTL. A start of frame header right after bin
+word 0 of a packet took over the schedule counter in the cut packet's cycle 9, so its select and lane zeroing
+were skipped and bin word 0 of window (3, 0) was wrong in seven lanes (run narrow-3, cycle 7233). The cut
+packet's steps in cycles 9 and 10 now come from a shift register of its own start, and the restart_cut copy
+above puts the fault back.
+
+Coverage and mutants (ws1, the same in CI's run): lines 764 of 764 and branches 279 of 279; 30 of 30 mutants
+caught (4 more proved equivalent) and 17 of 20 in control logic (85%, one set aside by sign-off's rule). The
+three survivors, with the design left as it is:
+
+* 91 inverts bit 1 of the gathered row's count while it holds, so row 4's spare slots 5 and 6 are not cleared.
+  Nothing reads those slots, so no run at the ports can see it. The bench assertions check every written
+  row's spare slots, and a copy with this change fails them 512 times on the workload run (``spare_slots`` in
+  ``make test-wide-assertions``).
+* 99 and 108 drop the reset of ``taken_start_q`` in the line buffer and of ``last_delay_q`` in the top level
+  (1.3's code). Both registers take a zero input throughout reset, so they hold zero when it ends with or
+  without it. No test can see them.
+
+A copy with three bases in place of four passes the unit testbench, because the RTL works out each packet's
+places right after the packet before, ahead of the packet's own line start, which is the alternative fix of
+design review W3. The fourth base is kept as the specification and the schedule check model it.
+
+First synthesis and the outline
+-------------------------------
+
+``make wide-outline`` counts the synthesized netlist by unit with every flip-flop taken as its scan twin. Against
+release 3.1's synthesized netlist, counted the same way:
+
+==========================  ================  ================
+unit                        3.1 cells / um2   wide cells / um2
+==========================  ================  ================
+line buffer                 3,064 / 485.7     6,935 / 1,596.9
+weight unit                 5,616 / 760.7     5,599 / 761.5
+configuration               2,213 / 621.8     2,211 / 621.9
+peak stage                  2,153 / 304.6     2,129 / 302.4
+accumulate array            1,363 / 241.5     1,365 / 241.9
+egress                      1,000 / 201.4     1,001 / 201.7
+ten lanes                   8,301 / 1,300.8   9,044 / 1,416.6
+delay lines                 1,251 / 259.1     1,248 / 258.6
+ingress, reset, top, ports  418 / 74.5        414 / 74.2
+total                       25,379 / 4,250.0  29,946 / 5,475.9
+==========================  ================  ================
+
+The derivative has 8,319 flip-flops against 5,538, 2,782 of them in the line buffer's row, write and plan
+registers. The plan estimated 3,500 cells and 1,100 um2 more than 3.1, and the count is 4,567 cells and
+1,225.9 um2 more. The outline table, with the SRAMs (22,344 um2) and the placement's 4,385 tap and end cells
+(127.9 um2)::
+
+    steps            die um           core um  core um2  fill %
+       41  265.68 x  177.12  261.36 x  172.80     45163   61.88
+       42  272.16 x  181.44  267.84 x  177.12     47440   58.91
+    OUTLINE 42 steps: die 272.16 x 181.44 um, core 267.84 x 177.12 um, 58.91% full
+
+Trial layouts
+-------------
+
+Before the RTL existed, the stage scripts were brought up on release 3.1's RTL with a placeholder of the new
+line buffer in a scratch folder, which is not recorded; it showed that a region must hold a unit with all
+of its flat logic (3.1's finding again) and that east-west wires cross a stack only on M6, since the SRAMs
+block M1 to M4 and the stacks take the core's whole height.
+
+================  =========  ===========  =========  =============  ================  ========  ==========
+run               place WNS  GR WNS       GR hold    GR overflow    gcells over       cells at  read path
+                  (ps)       (ps)         (ps)                      adjusted          GR        halves (ps)
+================  =========  ===========  =========  =============  ================  ========  ==========
+wt1               +48.6      failed       failed     GRT-0116       (143% worst)      43,159*   +527 / +446*
+wt2               +32.7      +0.7         −20.3      0              77                47,678    +602 / +554
+wt3               +49.3      +27.4        +7.3       0              61                39,314    +662 / +569
+wf4 (of record)   +49.5      +24.5        +6.6       0              21                40,571    +666 / +589
+================  =========  ===========  =========  =============  ================  ========  ==========
+
+\* after the tree stage, and the read path at placement; global route stopped.
+
+wt1, the plan's floorplan with regions for the lanes only, placed at +48.6 ps, but the row registers of SRAMs
+4, 6 and 7 lay up to x = 257 um, across their SRAMs from the read data pins, the line buffer's control was in
+the east strip, the prior delay line (312 flops) was pulled into channel 0's south end and the configuration's
+560 bits of range tables and thresholds crossed cluster 0 to the weight unit. Global route stopped: 2,299 nets
+crossed the south end of channel 0 against 1,874 tracks.
+
+wt2 held units by data flow: the input units and both delay lines west of the clusters; the configuration,
+weight unit, accumulate array and lanes 8 and 9 between them; each channel half its two lanes with their row
+registers. Global route had no overflow and +0.7 ps, but the tree builder's skew was 165 ps and the tree
+stage added 7,555 hold buffers. The detailed placer kept cells of no region, the clock buffers among them,
+out of the regions, so the middle region got almost none and the configuration's leaves, legalized into the
+channels, arrived up to 107 ps late. The hold buffers ended on scan inputs (1,506), SRAM write data (882) and
+data inputs (803); the SRAM's inputs need about 55 ps of hold, and its clock came at its row register's mean,
+level with the write register.
+
+wt3 dropped the regions after global placement and set each SRAM's clock 60 ps at SS ahead of its earliest
+input register. The builder's skew fell to 28 ps and the hold buffers to 3,284, and global route closed at
++27.4 ps with hold +7.3 ps. Its first full pass (wf1) stopped in detailed routing: on the placement grid the
+lower, mirrored SRAMs had every pin centre half an M4 pitch off the tracks, and 2,076 pins had no access
+point. The lower SRAMs now stand 0.024 um above the grid. The second (wf2) routed with 14 shorts of VDD to
+VSS on M8, where an M8 strap crossed the lower SRAMs' top edge and the strap's bridge met their top VSS
+stripes; the straps now lie at 8.5 + 10 k um up to 168.5 um, each within one SRAM's span or in the gap between
+the stacked SRAMs. The third (wf3) was clean, but three spare types lay 84.7 to 84.9 um from cells in the strips
+between the stacked SRAMs, and the fourth (wf4) has the islands of channels and middle moved to those heights.
+
+Worst path of each class at the end of global routing of wf4, on routes made again (``make wide-measure``):
+
+=================  ==========  ========  =========================================================================
+class              slack (ps)  gate      path
+                               (ps)
+=================  ==========  ========  =========================================================================
+peak stage         +19.6       745.4     ``u_accumulate.total_q[24]`` to ``u_peak_stage.strongest_q[30]``
+lane multiplier    +24.9       751.0     ``u_lane_2.operand_q[7]`` to ``u_lane_2.product_q[19]``
+weight unit        +29.1       760.7     ``valid_q[4]`` to a divider of tap 9
+adders             +34.6       711.7     ``u_lane_6.product_q[0]`` to ``u_accumulate.group_q[139]``
+line buffer        +63.4       651.3     ``next_read_column_q[6]`` to ``next_read_place_q[21]``
+scan inputs        +121.9      213.7     ``scan_en`` to SRAM 7's clock gate
+SRAM to row        +666.4      0.0       ``u_sram_2`` ``rd_out[3]`` to ``g_row[2].row_q[3]``
+row to operand     +589.3      172.3     ``g_row[1].row_q[5]`` through the select to ``u_lane_1.operand_q[5]``
+=================  ==========  ========  =========================================================================
+
+.. image:: pictures/wf4_wide_congestion.png
+   :width: 70%
+
+The congestion map of wf4's global route counts the tracks used over capacity in each gcell, M2 to M7
+summed, with the SRAMs masked. No gcell of the channels is over 100%, and 0.48% and 0.42% of their gcells are
+over 90%; the strips beside and between the stacked SRAMs have 1.0% over 90%, at the middle height where the
+stacks' read data pins meet.
+
+The full pass
+-------------
+
+wf4 routed with no violation, and the flow read +39.1 ps of setup at SS and +7.0 ps of hold at FF on its own
+extraction, with 42,048 cells (6,723.9 um2, 61.54% of the core), SLVT 10.13% and the two halves of the read
+path at +663.0 and +585.1 ps. ``make wide-checks`` ran every project check on it and passed all fifteen:
+clock (skew 29.7 ps without the SRAMs, port registers within 9.7 ps of the mean, each SRAM within 10.6 ps of
+its 60 ps lead), scan shift through 8 chains of 8,318 flops, targets, floorplan placed and final, flow, four-
+state, spares (worst 75.2 um), spare reach (75.3 um), channel rows, path classes, SRAM clocks (each pin behind
+its own gate and chain), schedule, unit testbench and assertions.
+
+Run ws1 is ``signoff run -j 8 signoff/inanga_hdn_wide.toml`` on wf4, in both modes (17 min)::
+
+    SIGNOFF FAIL inanga_hdn_wide (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels
+    FAIL  ir           1 of 2 items passed, 573 s
+            fail drop/VSS: 3.2609 % (at most 3), 22.8 mV at hold13977 (21.303, 5.94)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for inanga_hdn_wide: run once with --record, and commit it
+
+==============================================  =====================  =====================
+figure (ws1)                                    wide-memory            release 3.1 (s17)
+==============================================  =====================  =====================
+setup at SS, func / shift                       +51.5 / +469.8 ps      +52.6 / +519.0 ps
+hold at FF                                      +6.9 ps                +5.2 ps
+skew; port registers from the mean              29.1 ps; 10.5 ps       43.0 ps; 18.0 ps
+static drop VDD / VSS                           1.69% / 3.26%          1.08% / 1.54%
+power, sustained run                            41.57 mW               60.89 mW
+of it SRAM views and the 3 mW allowance         28.63 mW               50.00 mW
+placed cells, spares and ties included          42,048                 34,922
+wire                                            525,899 um             365,174 um
+die                                             49,381 um2             61,838 um2
+==============================================  =====================  =====================
+
+The routed DEF's 139 pins lie exactly where the derivative's pin table puts them, and the table keeps release
+3.1's order on every edge (80 west, 40 east and 19 south pins, compared with the table of releases 3.0 and
+3.1, compact/pins.tsv).
+
+The failing checks by class are two. The drop on VSS is 3.26% at a hold buffer in the west strip's bottom
+row, 21 um from the west edge. The chip's VSS bumps lie at y = 45, 90 and 135 um, and the outline's height,
+181.44 um, leaves no VSS bump below y = 45 um, while a VDD bump row lies at y = 22.5 um, so the bottom rows
+of the input units and delay lines feed VSS through an M9 strap and M8 straps to the bump at (44.16, 45). The
+flow's own estimate read 1.29% there. The record check needs a row that only a recorded run writes, and the
+derivative's first recorded run is its release run. Power and the drop are estimates on the SRAM's typical
+view, and the power includes the specification's 3 mW for each SRAM.
+
+Placed cells are 20% above 3.1's with 50% more flip-flops; hold buffers take 4,247 of them after the tree stage.
+The wire is 44% above 3.1's in a die 20% smaller. The accumulate array's groups of three lanes, taken over from
+1.3, mix lanes of both clusters and the middle, so about 180 product bits cross a stack that groups by
+cluster would keep in the channels. Timing closes with the groups as they are.
+
+RTL freeze
+----------
+
+The RTL is frozen at the derivative's RTL commit 0ef276f (wide/rtl/, wide/rtl.patch), which every run above
+used: 29,946 synthesized cells, 5,475.9 um2 as a scan netlist, in the outline of 42 steps (272.16 x 181.44 um,
+core 267.84 x 177.12 um, 58.91% full), whose floorplan the trial layout fits at 61.54% after routing, with
+setup, hold, DRC, LVS and every project check met and the VSS drop 0.26 points over its limit. Later RTL
+changes need a reason from a report, a review or a failing test; the accumulate array's grouping above is one
+such candidate, to be weighed at closure.
+
+Not run or open
+---------------
+
+* The VSS drop (3.26%) and the record check fail; closure is the next work.
+* ``flow/ir_estimate.tcl`` reads the 2048 x 39 SRAM's power key and was not run for this level; the figure
+  above came from a copy made for the trial, which read 0.78% VDD and 1.29% VSS.
+* The flow's copy of the tool layer names the 256 x 256 SRAM's views by substitution (``wide-tree``), not by a
+  setting of the tool layer.
+* ``make signoff`` still builds and signs off the seven released levels only.

@@ -100,6 +100,12 @@ line buffer proof, bench patch and SRAM clock assertions, and the hand-off views
 and the proof of the final netlist. After the sign-offs, both derivatives' power on the sensor-rate run met
 the power targets. signoff/pending is empty.
 
+A fifth design is in progress and not released: the wide-memory derivative (level `inanga_hdn_wide`,
+sources in wide/), release 3.1's function with the line buffer in eight 256 x 256 SRAMs in an outline of
+272.16 x 181.44 um. Its RTL is frozen; its first full pass (run ws1, runs/wide.rst) meets setup (+51.5 ps),
+hold (+6.9 ps), DRC, LVS and every project check and draws 41.6 mW on the sustained run, but misses the drop
+limit on VSS (3.26%) and is not signed off. `make signoff` does not build it yet.
+
 Release 3.1 is the low-power derivative. Its sources are patches on those of 3.0 in lp/: the RTL patch puts
 a clock gate, enabled by the SRAM's registered chip enable, on each SRAM's clock; the bench patch only adds
 the `+sensor_rate` pacing of the workload, for the power check; and the flow patch, on top of 3.0's, frees the
