@@ -1345,8 +1345,10 @@ that they lie below the channels and the middle region (design review W5).
 
 At full rate each SRAM reads its tap's five rows in a packet, the written SRAM writes five, and the fetches
 add two to four, about 5.9 enabled cycles in 33 for each SRAM (18%, against 84% in the low-power derivative).
-The estimate is about 42 mW on the sustained run against the low-power derivative's 60.9 mW. It rests on the
-SRAM view's clock energy, which is typical-only, and is an estimate until sign-off's power check measures it.
+The estimate is about 42 mW on the sustained run against the low-power derivative's 60.9 mW. Sign-off's power
+check on the first full pass (run ws1) read 41.57 mW, of which 28.63 mW are the SRAM views with the 24 mW
+allowance, against 60.89 and 50.00 mW for release 3.1. Both rest on the SRAM view, which is typical-only, so
+they are estimates.
 
 Layout
 ~~~~~~
