@@ -204,10 +204,12 @@ The routed DEF's 139 pins lie exactly where the derivative's pin table puts them
 3.1, compact/pins.tsv).
 
 The failing checks by class are two. The drop on VSS is 3.26% at a hold buffer in the west strip's bottom
-row, 21 um from the west edge. The chip's VSS bumps lie at y = 45, 90 and 135 um, and the outline's height,
-181.44 um, leaves no VSS bump below y = 45 um, while a VDD bump row lies at y = 22.5 um, so the bottom rows
-of the input units and delay lines feed VSS through an M9 strap and M8 straps to the bump at (44.16, 45). The
-flow's own estimate read 1.29% there. The record check needs a row that only a recorded run writes, and the
+row, 21 um from the west edge, and the whole strip west of the first stack reads 10 to 23 mV on VSS, against
+5 to 9 mV elsewhere (sign-off's VSS voltages, the worst of each 20 x 15 um tile). The chip's VSS bumps lie on
+columns x = 45, 90, ... um and rows y = 45, 90 and 135 um, so nothing west of x = 37 um is a VSS source, while
+VDD has a bump column at x = 22.5 um and a row at y = 22.5 um. The strip holds the input units, both delay
+lines and their hold buffers, which toggle with the streams, and feeds VSS through the M8 straps (one every
+20 um) to the M9 strap at x = 44.16 um. The flow's own estimate read 1.29% there. The record check needs a row that only a recorded run writes, and the
 derivative's first recorded run is its release run. Power and the drop are estimates on the SRAM's typical
 view, and the power includes the specification's 3 mW for each SRAM.
 
