@@ -218,6 +218,18 @@ The wire is 44% above 3.1's in a die 20% smaller. The accumulate array's groups 
 1.3, mix lanes of both clusters and the middle, so about 180 product bits cross a stack that groups by
 cluster would keep in the channels. Timing closes with the groups as they are.
 
+CI
+--
+
+Run ci16 ran CI (``make ci`` through ``.ci/run``, empty home folder) on commit 6b91500 from a clean clone and
+passed in 23 min 37 s, alone on the machine. It runs the seven levels' benches two at a time (about 6 minutes
+by the log's timestamps), then the five flows through placement with their checks. The derivative adds its
+bench with coverage and mutants, the schedule check, the unit testbench and the assertions (2 min 39 s when run
+alone, ``make ci-wide-bench``) and its flow through placement with the flow checks, the floorplan check,
+equivalence of the placed netlist (EQUIVALENT), the channel rows and early sign-off (5 passed), about 4 minutes.
+Its placement in CI read +49.5 ps, as in wf4. Run ci15, before the derivative and with the benches one at a
+time, took 18 min 53 s.
+
 RTL freeze
 ----------
 

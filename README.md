@@ -187,16 +187,17 @@ CI runs the test command through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the 1.0 design, on the
-patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on both derivatives' designs, with the
-low-power derivative's line buffer proof, bench patch check and SRAM clock assertions. For 1.0, the grade and
-both derivatives it then runs the flow through placement with its constraint, macro and supply checks, the
-equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs) and
-early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
-clean clone it took 20 min 1 s on the release commit of 3.1, beside the release run (run ci14), and
-18 min 53 s on its record commit fc3706b, alone (run ci15); the low-power
-derivative's part adds about 3.5 minutes (2 min 7 s for its bench, mutants, proof and assertions, about
-1.5 minutes for its flow to placement) to the 16 to 17.5 minutes of 3.0. The patched design of 1.1 is also
-that of 1.2.
+patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on the three derivatives' designs, two
+levels at a time, with the low-power derivative's line buffer proof, bench patch check and SRAM clock
+assertions, and the wide-memory derivative's schedule check, unit testbench and bench assertions. For 1.0, the
+grade and the derivatives it then runs the flow through placement with its constraint, macro and supply
+checks, the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad
+inputs) and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply
+straps. In a clean clone it took 23 min 37 s on commit 6b91500, alone (run ci16). By the log's timestamps
+the seven benches took about 6 minutes and the five flows with their checks the rest, the wide-memory
+derivative's about 4 minutes; its bench, schedule check, unit testbench and assertions take 2 min 39 s when run
+alone. Before the wide-memory derivative, with the benches one at a time, CI took 18 min 53 s on the release
+3.1 record commit fc3706b (run ci15). The patched design of 1.1 is also that of 1.2.
 
 `make signoff` first checks that the disk has the 80 GB that the seven sign-offs' fault checks need (`make
 check-space`, shown failing by `make test-check-space`). It then builds the 1.0 routed block from synthesis,
