@@ -177,6 +177,9 @@ its 60 ps lead), scan shift through 8 chains of 8,318 flops, targets, floorplan 
 state, spares (worst 75.2 um), spare reach (75.3 um), channel rows, path classes, SRAM clocks (each pin behind
 its own gate and chain), schedule, unit testbench and assertions.
 
+``make wide-equivalence`` proved wf4's final routed netlist equal to the derivative's RTL with ``scan_en`` held
+at 0 (EQUIVALENT, exit 0).
+
 Run ws1 is ``signoff run -j 8 signoff/inanga_hdn_wide.toml`` on wf4, in both modes (17 min)::
 
     SIGNOFF FAIL inanga_hdn_wide (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels

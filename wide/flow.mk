@@ -190,3 +190,8 @@ wide-checks-placed: wide-src wide-tree
 		--out $(WIDE_DIR)/early > $(WIDE_DIR)/early.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^SIGNOFF' $(WIDE_DIR)/early.log; \
 	exit $$status
+
+# Equivalence of the derivative's final routed netlist with its RTL
+.PHONY: wide-equivalence
+wide-equivalence: wide-finish
+	$(WIDE_MAKE) equivalence-final
