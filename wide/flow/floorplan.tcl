@@ -193,13 +193,15 @@ for {set cluster 0} {$cluster < 2} {incr cluster} {
 
 # Between the clusters: the weight unit, whose lane weights go to both clusters, the configuration, whose range
 # tables and thresholds (560 bits) feed the weight unit, the accumulate array, whose middle group takes lanes of
-# both clusters, and the raw and prior lanes
-set units {u_weight_unit u_config u_accumulate u_lane_8 u_lane_9}
+# both clusters, the raw and prior lanes, and both delay lines, which feed those lanes and both clusters' write
+# registers. West of the first cluster no VSS bump lies nearer than x = 45 um, and with the delay lines there
+# the strip's VSS drop was 3.26% (run ws1).
+set units {u_weight_unit u_config u_accumulate u_lane_8 u_lane_9 u_raw_delay u_prior_delay}
 set placed [region middle [list $middle_lx $core_ly $middle_ux $core_uy] [unit_members $units]]
 puts "middle: $placed cells of [join $units {, }]"
 
-# West of the first cluster, beside the streams' pins: the input registers and both delay lines
-set units {u_ingress u_raw_delay u_prior_delay u_reset_sync}
+# West of the first cluster, beside the streams' pins: the input registers
+set units {u_ingress u_reset_sync}
 set placed [region west [list $core_lx $core_ly $west_ux $core_uy] [unit_members $units]]
 puts "west: $placed cells of [join $units {, }]"
 
