@@ -1361,10 +1361,12 @@ found no access to 2,076 pins. Each channel's rows are 24.5 um wide (x = 59.44 t
 218.75 um), from one M9 strap centre to another, the rows west of the clusters 20.0 um, between them 35.8 um
 and east of them 14.0 um.
 
-During global placement the input units and both delay lines are held west of the clusters; the
-configuration, weight unit, accumulate array and lanes 8 and 9 between the clusters, so that the
-configuration's 560 bits of range tables and thresholds reach the weight unit without crossing a stack; and
-each channel half its two lanes with their row registers. East-west wires can cross a stack only on M6, since
+During global placement the input registers are held west of the clusters; the configuration, weight unit,
+accumulate array, lanes 8 and 9 and both delay lines between the clusters, so that the configuration's 560
+bits of range tables and thresholds reach the weight unit without crossing a stack and the delay lines lie
+beside the lanes and write registers that they feed; and each channel half its two lanes with their row
+registers. With the delay lines west of the clusters, where no VSS bump lies nearer than x = 45 um, the drop on
+VSS was 3.26% (run ws1); between the clusters it is 2.14% (run ws2). East-west wires can cross a stack only on M6, since
 the SRAMs block M1 to M4 and the stacks take the core's whole height, so these crossings are the floorplan's
 scarce resource. The regions are dropped after global placement. Kept through detailed placement, they kept
 the clock buffers, which belong to no region, out of the middle region, and the configuration's leaves

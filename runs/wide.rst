@@ -4,7 +4,8 @@ The wide-memory derivative to its RTL freeze
 The wide-memory derivative keeps release 3.1's function with the line buffer in eight ``fakeram7_256x256``
 SRAMs instead of nine ``fakeram7_2048x39`` (specification, The wide-memory derivative). This record gives
 the checks of the new line buffer, the first synthesis by unit and the outline, the trial layouts with what
-limited each, and the first full pass with its sign-off. Every layout run used 8 threads and went from
+limited each, the first full pass with its sign-off, and the second, which moved the delay lines to close the
+drop on VSS. Every layout run used 8 threads and went from
 synthesis to GDS in 2 to 3 minutes. Flow figures come from the stage logs (SS for setup, FF for hold), sign-off
 figures from ``report.json`` of run ws1. Figures through the SRAMs are estimates, since the SRAM has a typical
 view only.
@@ -112,7 +113,8 @@ run               place WNS  GR WNS       GR hold    GR overflow    gcells over 
 wt1               +48.6      failed       failed     GRT-0116       (143% worst)      43,159*   +527 / +446*
 wt2               +32.7      +0.7         −20.3      0              77                47,678    +602 / +554
 wt3               +49.3      +27.4        +7.3       0              61                39,314    +662 / +569
-wf4 (of record)   +49.5      +24.5        +6.6       0              21                40,571    +666 / +589
+wf4               +49.5      +24.5        +6.6       0              21                40,571    +666 / +589
+wf5 (of record)   +48.9      +23.7        +7.3       0              24                39,871    +681 / +562
 ================  =========  ===========  =========  =============  ================  ========  ==========
 
 \* after the tree stage, and the read path at placement; global route stopped.
@@ -142,32 +144,34 @@ stripes; the straps now lie at 8.5 + 10 k um up to 168.5 um, each within one SRA
 the stacked SRAMs. The third (wf3) was clean, but three spare types lay 84.7 to 84.9 um from cells in the strips
 between the stacked SRAMs, and the fourth (wf4) has the islands of channels and middle moved to those heights.
 
-Worst path of each class at the end of global routing of wf4, on routes made again (``make wide-measure``):
+Worst path of each class at the end of global routing, on routes made again (``make wide-measure``), for wf4
+and for wf5, the layout of record (below):
 
-=================  ==========  ========  =========================================================================
-class              slack (ps)  gate      path
-                               (ps)
-=================  ==========  ========  =========================================================================
-peak stage         +19.6       745.4     ``u_accumulate.total_q[24]`` to ``u_peak_stage.strongest_q[30]``
-lane multiplier    +24.9       751.0     ``u_lane_2.operand_q[7]`` to ``u_lane_2.product_q[19]``
-weight unit        +29.1       760.7     ``valid_q[4]`` to a divider of tap 9
-adders             +34.6       711.7     ``u_lane_6.product_q[0]`` to ``u_accumulate.group_q[139]``
-line buffer        +63.4       651.3     ``next_read_column_q[6]`` to ``next_read_place_q[21]``
-scan inputs        +121.9      213.7     ``scan_en`` to SRAM 7's clock gate
-SRAM to row        +666.4      0.0       ``u_sram_2`` ``rd_out[3]`` to ``g_row[2].row_q[3]``
-row to operand     +589.3      172.3     ``g_row[1].row_q[5]`` through the select to ``u_lane_1.operand_q[5]``
-=================  ==========  ========  =========================================================================
+=================  ==========  ==========  ========  ============================================================
+class              wf4 slack   wf5 slack   wf5 gate  wf5 path
+                   (ps)        (ps)        (ps)
+=================  ==========  ==========  ========  ============================================================
+weight unit        +29.1       +25.3       738.7     ``raw_weight_q[24]`` to a divider of tap 3
+peak stage         +19.6       +28.2       736.9     ``u_accumulate.total_q[0]`` to ``strongest_q[30]``
+adders             +34.6       +41.6       701.7     ``u_lane_2.product_q[40]`` to ``u_accumulate.group_q[59]``
+lane multiplier    +24.9       +62.7       758.3     ``u_lane_0.operand_q[1]`` to ``u_lane_0.product_q[19]``
+line buffer        +63.4       +63.0       659.5     ``next_read_line_q[11]`` to ``next_read_place_q[33]``
+scan inputs        +121.9      +102.3      179.1     ``scan_en`` to SRAM 4's clock gate
+configuration      +221.5      +177.7      487.8     ``u_ingress.raw_data_q[36]`` to ``pending_valid_q``
+SRAM to row        +666.4      +680.7      0.0       ``u_sram_0`` ``rd_out[7]`` to ``g_row[0].row_q[7]``
+row to operand     +589.3      +562.4      156.1     ``g_row[1].row_q[25]`` through the select to ``u_lane_1``
+=================  ==========  ==========  ========  ============================================================
 
-.. image:: pictures/wf4_wide_congestion.png
+.. image:: pictures/wf5_wide_congestion.png
    :width: 70%
 
-The congestion map of wf4's global route counts the tracks used over capacity in each gcell, M2 to M7
-summed, with the SRAMs masked. No gcell of the channels is over 100%, and 0.48% and 0.42% of their gcells are
-over 90%; the strips beside and between the stacked SRAMs have 1.0% over 90%, at the middle height where the
-stacks' read data pins meet.
+The congestion map of wf5's global route counts the tracks used over capacity in each gcell, M2 to M7
+summed, with the SRAMs masked. One gcell of channel 1 is over 100% and none of channel 0; 0.25% and 0.69% of
+their gcells are over 90%, and 0.98% of the strips beside and between the stacked SRAMs, at the middle height
+where the stacks' read data pins meet (wf4: 0.48%, 0.42% and 1.0%).
 
-The full pass
--------------
+The first full pass
+-------------------
 
 wf4 routed with no violation, and the flow read +39.1 ps of setup at SS and +7.0 ps of hold at FF on its own
 extraction, with 42,048 cells (6,723.9 um2, 61.54% of the core), SLVT 10.13% and the two halves of the read
@@ -221,6 +225,51 @@ The wire is 44% above 3.1's in a die 20% smaller. The accumulate array's groups 
 1.3, mix lanes of both clusters and the middle, so about 180 product bits cross a stack that groups by
 cluster would keep in the channels. Timing closes with the groups as they are.
 
+The second full pass
+--------------------
+
+The delay lines feed the raw and prior lanes and both clusters' write registers, all east of the first
+cluster, so wf5 holds them between the clusters with the lanes during global placement, and only the input
+registers west of the first cluster. The stage-2 bus to the second cluster's write register now crosses one
+stack instead of three. wf5 routed with no violation: the flow read +25.1 ps of setup at SS and +8.9 ps of hold
+at FF, with 41,053 cells (6,663.8 um2, 61.42% of the core), SLVT 12.35% and the read path's halves at +666.5 and
++568.7 ps. ``make wide-checks`` passed all fifteen checks again: the register tree's skew is 39.4 ps without the
+SRAMs (insertion 321.5 to 360.9 ps), the port registers lie within 18.2 ps of the mean, each SRAM's clock
+within 13.6 ps of its 60 ps lead, scan shift passes through 8 chains of 8,318 flops, and every spare type lies
+within 73.9 um of every logic cell. ``make wide-equivalence`` was not run again on wf5; sign-off's equiv and
+rtl checks passed on it.
+
+Run ws2 is the same whole sign-off on wf5 (16 min)::
+
+    SIGNOFF OPEN inanga_hdn_wide (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, levels
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for inanga_hdn_wide: run once with --record, and commit it [open: ...]
+
+==============================================  =====================  =====================  =====================
+figure                                          ws2 (wf5)              ws1 (wf4)              release 3.1 (s17)
+==============================================  =====================  =====================  =====================
+setup at SS, func / shift                       +26.7 / +525.7 ps      +51.5 / +469.8 ps      +52.6 / +519.0 ps
+hold at FF                                      +8.7 ps                +6.9 ps                +5.2 ps
+skew; port registers from the mean              34.0 ps; 17.8 ps       29.1 ps; 10.5 ps       43.0 ps; 18.0 ps
+static drop VDD / VSS                           1.90% / 2.14%          1.69% / 3.26%          1.08% / 1.54%
+power, sustained run                            41.65 mW               41.57 mW               60.89 mW
+of it SRAM views and the 3 mW allowance         28.65 mW               28.63 mW               50.00 mW
+placed cells, spares and ties included          41,053                 42,048                 34,922
+wire                                            519,338 um             525,899 um             365,174 um
+==============================================  =====================  =====================  =====================
+
+The worst VSS point is now a clock buffer at the top of the west strip (21.6, 175.0 um), 15.0 mV, and the worst
+VDD point one in the middle region (155.9, 71.6 um), 13.3 mV; the middle region took the delay lines' current
+and feeds it from the bump columns at x = 90 and 135 um. Setup at SS fell from +51.5 to +26.7 ps; the worst path
+is now in the weight unit's dividers (``raw_weight_q[65]`` to the divider of tap 8), which share the middle
+region with the delay lines. The record check stays open until the derivative's release run, which is the first
+run recorded with ``--record``.
+
+.. image:: pictures/wf5_wide_routed.png
+
+The routed block of wf5, supply wires and fill hidden: the four stacks with the channels between the stacks of
+each cluster, the middle region between the clusters, and the input registers west of the first cluster.
+
 CI
 --
 
@@ -238,15 +287,15 @@ RTL freeze
 
 The RTL is frozen at the derivative's RTL commit 0ef276f (wide/rtl/, wide/rtl.patch), which every run above
 used: 29,946 synthesized cells, 5,475.9 um2 as a scan netlist, in the outline of 42 steps (272.16 x 181.44 um,
-core 267.84 x 177.12 um, 58.91% full), whose floorplan the trial layout fits at 61.54% after routing, with
-setup, hold, DRC, LVS and every project check met and the VSS drop 0.26 points over its limit. Later RTL
-changes need a reason from a report, a review or a failing test; the accumulate array's grouping above is one
-such candidate, to be weighed at closure.
+core 267.84 x 177.12 um, 58.91% full). The floorplan fits it at 61.42% after routing (wf5), and whole
+sign-off ws2 passes every check but the record, which waits for the release run. Later RTL changes need a
+reason from a report, a review or a failing test; the accumulate array's grouping above is one such candidate,
+to be weighed at closure.
 
 Not run or open
 ---------------
 
-* The VSS drop (3.26%) and the record check fail; closure is the next work.
+* The record check is open (signoff/pending) until the derivative's release run.
 * ``flow/ir_estimate.tcl`` reads the 2048 x 39 SRAM's power key and was not run for this level; the figure
   above came from a copy made for the trial, which read 0.78% VDD and 1.29% VSS.
 * The flow's copy of the tool layer names the 256 x 256 SRAM's views by substitution (``wide-tree``), not by a

@@ -102,9 +102,10 @@ the power targets. signoff/pending is empty.
 
 A fifth design is in progress and not released: the wide-memory derivative (level `inanga_hdn_wide`,
 sources in wide/), release 3.1's function with the line buffer in eight 256 x 256 SRAMs in an outline of
-272.16 x 181.44 um. Its RTL is frozen; its first full pass (run ws1, runs/wide.rst) meets setup (+51.5 ps),
-hold (+6.9 ps), DRC, LVS and every project check and draws 41.6 mW on the sustained run, but misses the drop
-limit on VSS (3.26%) and is not signed off. `make signoff` does not build it yet.
+272.16 x 181.44 um. Its RTL is frozen. Its second full pass (run ws2, runs/wide.rst) passes 29 of sign-off's
+checks, with setup +26.7 ps, hold +8.7 ps, a drop of 2.14% and 41.7 mW on the sustained run, and every project
+check; the record check stays open until its release run, so it is not signed off. `make signoff` does not
+build it yet.
 
 Release 3.1 is the low-power derivative. Its sources are patches on those of 3.0 in lp/: the RTL patch puts
 a clock gate, enabled by the SRAM's registered chip enable, on each SRAM's clock; the bench patch only adds
