@@ -236,10 +236,10 @@ at FF, with 41,053 cells (6,663.8 um2, 61.42% of the core), SLVT 12.35% and the 
 +568.7 ps. ``make wide-checks`` passed all fifteen checks again: the register tree's skew is 39.4 ps without the
 SRAMs (insertion 321.5 to 360.9 ps), the port registers lie within 18.2 ps of the mean, each SRAM's clock
 within 13.6 ps of its 60 ps lead, scan shift passes through 8 chains of 8,318 flops, and every spare type lies
-within 73.9 um of every logic cell. ``make wide-equivalence`` was not run again on wf5; sign-off's equiv and
-rtl checks passed on it.
+within 73.9 um of every logic cell. ``make wide-equivalence`` proved wf5's final routed netlist equal to the
+derivative's RTL (EQUIVALENT, exit 0).
 
-Run ws2 is the same whole sign-off on wf5 (16 min)::
+Run ws2 is the same whole sign-off on wf5 (17 min)::
 
     SIGNOFF OPEN inanga_hdn_wide (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, levels
     OPEN  record       0 of 1 items passed, 0 s
