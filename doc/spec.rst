@@ -1153,27 +1153,25 @@ row payloads                                  bin words
 
 Tags are not stored. Flush packets write nothing, and a payload's slot tells a header from a bin word.
 
-Pixel (l, c), at line l and column c, lies in SRAM (c + 3 l) mod 8. The line count l starts at 0 with the
-pixel of a restart and advances at every line of the stream, flush lines included. Like 1.3's row slot it
-is not reset at a frame start, because a frame's last line is still read while the next frame's first lines
-are written. Each SRAM is a ring of 51 pixel places (rows 5 p to 5 p + 4 of place p, row 255 unused),
-filled in write order. Each SRAM k keeps a write pointer N(k), its next free place, and the line buffer keeps
-a base B(l mod 4, k) for each SRAM and each of four lines. When line l begins, B(l mod 4, k) takes N(k) for
-every k, and pixel (l, c) lies at place (B(l mod 4, k) + floor(c / 8)) mod 51 of its SRAM k, because the
-columns of one line in one SRAM are eight apart. A pixel packet
-advances its SRAM's pointer, a flush packet advances none.
+Pixel (l, c), at line l and column c, lies in SRAM (c + 3 l) mod 8. The line count l starts at 0 with the pixel
+of a restart and advances at every line of the stream, flush lines included. Like 1.3's row slot it is not reset
+at a frame start, because a frame's last line is still read while the next frame's first lines are written. Each
+SRAM is a ring of 51 pixel places (rows 5 p to 5 p + 4 of place p, row 255 unused), filled in write order. Each
+SRAM k keeps a write pointer N(k), its next free place, and the line buffer keeps a base B(l mod 4, k) for each
+SRAM and each of four lines. When line l begins, B(l mod 4, k) takes N(k) for every k, and pixel (l, c) lies at
+place (B(l mod 4, k) + floor(c / 8)) mod 51 of its SRAM k, because the columns of one line in one SRAM are eight
+apart. A pixel packet advances its SRAM's pointer, a flush packet advances none.
 
-Every place that a packet uses comes from the line buffer's state as the packet is taken, in cycle 1, and is
-held for its whole schedule: the read place of each tap, the places of its fetches and the place that it
-writes. The RTL works the places out in three registered steps after each packet and copies them into the
-packet's own plan in its cycle 2. The shared state changes in
-the same cycle and in this order: the first packet of a line loads the line's bases from the pointers, the
-written pixel takes its place (the pointer of its SRAM, which for a line's first pixel is also the new base),
-and a pixel packet then advances that pointer. The next packet is taken 33 cycles later at the earliest and
-sees all of it. A restart clears the pointers and line 0's bases, marks lines 1 to 3 empty (their bases are loaded before any
-read) and sets the line count to 0 when it is taken, and the
-places that the packet before it fixed stay, so a packet that the restart cut still reads its own taps up to
-its last needed row (see the cut rule below).
+Every place that a packet uses comes from the line buffer's state as the packet is taken, in cycle 1, and is held
+for its whole schedule: the read place of each tap, the places of its fetches and the place that it writes. The
+RTL works the places out in three registered steps after each packet and copies them into the packet's own plan
+in its cycle 2. The shared state changes in the same cycle and in this order: the first packet of a line loads
+the line's bases from the pointers, the written pixel takes its place (the pointer of its SRAM, which for a
+line's first pixel is also the new base), and a pixel packet then advances that pointer. The next packet is taken
+33 cycles later at the earliest and sees all of it. A restart clears the pointers and line 0's bases, marks lines
+1 to 3 empty (their bases are loaded before any read) and sets the line count to 0 when it is taken, and the
+places that the packet before it fixed stay, so a packet that the restart cut still reads its own taps up to its
+last needed row (see the cut rule below).
 
 A window centered on (r, x) reads lines r − 1 to r + 1 while the packet that completes it may already
 write line r + 2 (the window of a line's last pixel is completed by the first pixel of the line after
@@ -1242,13 +1240,13 @@ which is cycle 41 of this packet. The register has two copies, one for SRAMs 0 t
 so that only the 36-bit stage crosses the block and each copy drives four SRAMs.
 
 The header fetches read row 0 of a pixel, whose slot 0 is its header, into the header registers in cycle 10.
-Normally the next window moves one column, and only column x + 2 of lines r − 1 and r is new; these two
-pixels lie in SRAMs t + 3 and t + 6, which read taps 3 and 6 of this window. At a line wrap the next window is
-centered on (r + 1, 0) and needs columns 0 and 1 of lines r and r + 1, four pixels in four SRAMs other than the
-written one. A fetch is made only of a pixel that is stored, that is, written since the last restart on a line
-that holds pixels. As in 1.3 the fetches run from the first packet after a restart on, and the restart packet
-itself fetches nothing. The restart packet writes pixel (0, 0) into place 0 of SRAM 0 and reads nothing. A window that is not sent
-(centered on a flush packet, or one of the first W + 1 after a restart) reads nothing either, but its packet
+Normally the next window moves one column, and only column x + 2 of lines r − 1 and r is new; these two pixels
+lie in SRAMs t + 3 and t + 6, which read taps 3 and 6 of this window. At a line wrap the next window is centered
+on (r + 1, 0) and needs columns 0 and 1 of lines r and r + 1, four pixels in four SRAMs other than the written
+one. A fetch is made only of a pixel that is stored, that is, written since the last restart on a line that holds
+pixels. As in 1.3 the fetches run from the first packet after a restart on, and the restart packet itself fetches
+nothing. The restart packet writes pixel (0, 0) into place 0 of SRAM 0 and reads nothing. A window that is not
+sent (centered on a flush packet, or one of the first W + 1 after a restart) reads nothing either, but its packet
 still fetches every stored pixel that the next window needs.
 
 Every access of a packet lies in cycles 8 to 36, and packets are at least 33 cycles apart, so the accesses of
@@ -1362,19 +1360,19 @@ found no access to 2,076 pins. Each channel's rows are 24.5 um wide (x = 59.44 t
 and east of them 14.0 um.
 
 During global placement the input registers are held west of the clusters; the configuration, weight unit,
-accumulate array, lanes 8 and 9 and both delay lines between the clusters, so that the configuration's 560
-bits of range tables and thresholds reach the weight unit without crossing a stack and the delay lines lie
-beside the lanes and write registers that they feed; and each channel half its two lanes with their row
-registers. With the delay lines west of the clusters, where no VSS bump lies nearer than x = 45 um, the drop on
-VSS was 3.26% (run ws1); between the clusters it is 2.14% (run ws2). East-west wires can cross a stack only on M6, since
-the SRAMs block M1 to M4 and the stacks take the core's whole height, so these crossings are the floorplan's
-scarce resource. The regions are dropped after global placement. Kept through detailed placement, they kept
-the clock buffers, which belong to no region, out of the middle region, and the configuration's leaves
-arrived up to 107 ps late (skew 165 ps, 7,555 hold buffers after the tree stage); dropped, the builder's skew
-was 21 ps. Each SRAM's clock is set 60 ps at SS ahead of its earliest input register, because the SRAM's
-inputs need about 55 ps of hold and its write data comes from registers at the same arrival. The M8 straps lie
-at 8.5 + 10 k um up to 168.5 um, each within one SRAM's span or in the gap between stacked SRAMs, since a strap
-that crossed a lower SRAM's top edge shorted VDD to VSS on M8.
+accumulate array, lanes 8 and 9 and both delay lines between the clusters, so that the configuration's 560 bits
+of range tables and thresholds reach the weight unit without crossing a stack and the delay lines lie beside the
+lanes and write registers that they feed; and each channel half its two lanes with their row registers. With the
+delay lines west of the clusters, where no VSS bump lies nearer than x = 45 um, the drop on VSS was 3.26% (run
+ws1); between the clusters it is 2.14% (run ws2). East-west wires can cross a stack only on M6, since the SRAMs
+block M1 to M4 and the stacks take the core's whole height, so these crossings are the floorplan's scarce
+resource. The regions are dropped after global placement. Kept through detailed placement, they kept the clock
+buffers, which belong to no region, out of the middle region, and the configuration's leaves arrived up to 107 ps
+late (skew 165 ps, 7,555 hold buffers after the tree stage); dropped, the builder's skew was 21 ps. Each SRAM's
+clock is set 60 ps at SS ahead of its earliest input register, because the SRAM's inputs need about 55 ps of hold
+and its write data comes from registers at the same arrival. The M8 straps lie at 8.5 + 10 k um up to 168.5 um,
+each within one SRAM's span or in the gap between stacked SRAMs, since a strap that crossed a lower SRAM's top
+edge shorted VDD to VSS on M8.
 
 The west pins are centred on the west edge (y = 77.58 to 103.88 um) and the east pins on the east edge
 (y = 84.78 to 96.68 um), each group with its old tracks and spacing. The south pins keep their order in three
