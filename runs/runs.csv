@@ -94,3 +94,4 @@ ws1,2026-12-21,whole sign-off of wf4: 28 passed; failed ir (VSS 3.26% at the wes
 ci16,2026-12-21,commit 6b91500 from a clean clone (CI with the wide-memory derivative; 23 min 37 s; the seven benches two at a time); the derivative placed at +49.5 ps as in wf4,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,wide.rst
 wf5,2026-12-21,wide-memory full pass 5: both delay lines between the clusters (scripts of 9daeb35; RTL 0ef276f); read path halves +666.5 and +568.7 ps,9_finish,25.1,0.0,8.9,0,0,6663.8,41053,61.42,568.7,wide.rst
 ws2,2026-12-21,whole sign-off of wf5: 29 passed; record open (no row until the release run); skew 34.0 ps; drop 1.90% VDD and 2.14% VSS; 41.65 mW sustained,sign-off,26.7,0.0,8.7,0,0,6663.8,41053,61.42,568.7,wide.rst
+ci17,2026-12-21,commit 3df746f from a clean clone (CI; 20 min 53 s alone); the derivative placed at +48.9 ps as in wf5,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,wide.rst

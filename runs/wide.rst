@@ -279,8 +279,9 @@ by the log's timestamps), then the five flows through placement with their check
 bench with coverage and mutants, the schedule check, the unit testbench and the assertions (2 min 39 s when run
 alone, ``make ci-wide-bench``) and its flow through placement with the flow checks, the floorplan check,
 equivalence of the placed netlist (EQUIVALENT), the channel rows and early sign-off (5 passed), about 4 minutes.
-Its placement in CI read +49.5 ps, as in wf4. Run ci15, before the derivative and with the benches one at a
-time, took 18 min 53 s.
+Its placement in CI read +49.5 ps, as in wf4. Run ci17 ran CI again on commit 3df746f, with the delay lines
+between the clusters, and passed in 20 min 53 s, alone, with the derivative placed at +48.9 ps as in wf5.
+Run ci15, before the derivative and with the benches one at a time, took 18 min 53 s.
 
 RTL freeze
 ----------
