@@ -1,7 +1,7 @@
 # Inanga-HDN, wide-memory derivative: the specification's limits.
 # The function, clock and budgets of the compact derivative, with the line buffer in eight 256x256 SRAMs.
 # One flat level on ASAP7. Clock "core" on port clk, modes "func" and "shift".
-# The outline joins these limits at the derivative's RTL freeze.
+# The outline was added at the derivative's RTL freeze.
 
 kind = "block"
 kit = "asap7"
@@ -67,3 +67,10 @@ max = 33.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline of the wide-memory derivative, fixed at its RTL freeze: 42 grid steps, 272.16 x 181.44 um
+# (49,380.71 um2), 1.5 to 1, long side west to east; the core, 267.84 x 177.12 um, starts 58.91% full
+[[goal]]
+figure = "die_area_um2"
+min = 49380.2
+max = 49381.2
