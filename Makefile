@@ -105,22 +105,24 @@ test-check-clock: cts
 	fi
 
 # Everything from synthesis to the hand-off views of releases 1.0 to 1.3, of the 1.25 GHz grade (release 2.0),
-# the compact derivative (release 3.0) and the low-power derivative (release 3.1), the project's own checks of
-# each, then the seven sign-offs, one whole sign-off at a time, after a check that the disk holds what they
-# need, and last the power of releases 3.0 and 3.1 on the sensor-rate run with the power targets. The checks
-# run first because the sign-offs' fault checks patch the sources and the patched copies in place, which the
-# four-state runs and the proofs read. All of them run; the target fails if any of them failed.
+# the compact derivative (release 3.0), the low-power derivative (release 3.1) and the wide-memory derivative
+# (release 4.0), the project's own checks of each, then the eight sign-offs, one whole sign-off at a time, after
+# a check that the disk holds what they need, and last the power of releases 3.0, 3.1 and 4.0 on the
+# sensor-rate run with the power targets of 3.1 and 4.0. The checks run first because the sign-offs' fault
+# checks patch the sources and the patched copies in place, which the four-state runs and the proofs read. All
+# of them run; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff_make
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish compact-finish lp-finish
+signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish compact-finish lp-finish \
+	wide-finish
 	@status=0; \
 	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views \
 		eco-checks eco-fourstate eco-views eco2-checks eco2-views eco3-checks eco3-fourstate eco3-views \
-		grade-checks grade-views compact-checks compact-views lp-checks lp-views; do \
+		grade-checks grade-views compact-checks compact-views lp-checks lp-views wide-checks wide-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	echo "Sign-offs of 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 and 3.1:"; \
+	echo "Sign-offs of 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 3.1 and 4.0:"; \
 	$(call SIGNOFF_CMD,$(SIGNOFF_OUT)) $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^OPEN\|^ERROR\|^  *fail\|^SIGNOFF' $(FLOW_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory -o eco-finish eco-signoff || status=1; \
@@ -129,14 +131,19 @@ signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-
 	$(MAKE) --no-print-directory -o grade-finish grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -o compact-finish compact-signoff || status=1; \
 	$(MAKE) --no-print-directory -o lp-finish lp-signoff || status=1; \
+	$(MAKE) --no-print-directory -o wide-finish wide-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-sensor-power || status=1; \
 	$(MAKE) --no-print-directory lp-power-targets || status=1; \
+	$(MAKE) --no-print-directory wide-sensor-power || status=1; \
+	$(MAKE) --no-print-directory wide-power-targets || status=1; \
 	exit $$status
 
 # Free space for the release run, checked before anything is built. Each sign-off's fault checks plant their
-# patches in a copy of the checkout, build folder included, so the disk must hold the build folder of all seven
-# levels (about 35 GB by the last sign-off) twice over, with room to spare.
-SIGNOFF_FREE_GB := 80
+# patches in a copy of the checkout, build folder included, so the disk must hold the build folder of all eight
+# levels twice over, with room to spare. The seven released levels leave about 35 GB by the last sign-off. The
+# wide-memory derivative adds about 6 GB, measured with du -s: 2.7 GB in build/wide after its flow, checks and
+# views, and 3.2 GB in the folder of its whole sign-off. That makes about 41 GB, 82 GB twice over.
+SIGNOFF_FREE_GB := 90
 .PHONY: check-space test-check-space
 check-space:
 	@mkdir -p $(FLOW_DIR)

@@ -4,7 +4,8 @@ Integration notes
 Inanga-HDN is delivered as a routed flat block on ASAP7. These notes add what chip integration needs
 beyond the interface document. They describe release 1.3, a fix of the second-peak field (ECO 3) made in
 metal only with spare cells on the routed database of release 1.2, and then what differs for the 1.25 GHz
-grade (release 2.0), the compact derivative (release 3.0) and the low-power derivative (release 3.1).
+grade (release 2.0), the compact derivative (release 3.0), the low-power derivative (release 3.1) and the
+wide-memory derivative (release 4.0).
 Release 1.2 added the spare cells (ECO 2) to release 1.1, which is ECO 1 (the minimum peak height) made on the
 routed database of release 1.0.
 
@@ -123,6 +124,108 @@ The derivative's sources are patches on those of 3.0. Its RTL is the compact der
 unit, the peak stage and the egress, balances the tree's early leaves and hangs each SRAM's gate at the head
 of its repeater chain. Its SDC files stand whole in ``lp/constraints``. make writes the patched copies under
 ``build/lp`` and runs the 1.0 stage rules on them from a tree there.
+
+The wide-memory derivative (release 4.0)
+----------------------------------------
+
+Release 4.0 is the function of release 3.1, cycle for cycle, with the line buffer in eight
+``fakeram7_256x256`` SRAMs (256 words of 256 bits, 33.25 x 84 um) instead of nine ``fakeram7_2048x39``.
+It keeps 3.1's ports, clock, modes, SDC files, port budgets, drivers and loads, and its SRAM clocks gated by
+their chip enables. It is not a drop-in for 3.1, because the outline, the pins' positions and the bump points
+are its own. The figures below come from run ws2, the whole sign-off of layout wf5 (runs/wide.rst), until
+the release run gives its own. For the chip the differences are these:
+
+* The outline is 272.16 x 181.44 um (49,381 um2, 80% of 3.1's), 42 of the compact derivative's die steps of
+  6.48 x 4.32 um, still 1.5:1 with the long side west to east. The core lies 2.16 um inside each edge.
+* Every pin keeps its edge, layer and order. The west and east pins keep 3.1's tracks and spacing and are
+  centred on their edges. At their old spacing of 6.65 um the south pins would span about 120 um and fall
+  under the SRAM stacks, so they lie in three groups at 0.96 um, under the first cluster's channel, between
+  the clusters and under the second cluster's channel (interface document, Outline and pin positions):
+
+  ========================= ============================================ ==============================
+  pins                      names, west to east or south to north        centres along the edge
+  ========================= ============================================ ==============================
+  west edge, 80 on M4       ``raw_*`` and ``prior_*``, in 3.1's order    y = 77.580 to 103.884 um
+  east edge, 40 on M4       ``filt_*``, in 3.1's order                   y = 84.780 to 96.684 um
+  south edge, 8 on M5       ``scan_in[0]`` to ``[5]``, ``scan_en``,      x = 68.364 to 75.084 um
+                            ``rst_n``
+  south edge, 9 on M5       ``clk``, then ``scan_out[6]``, ``[0]``,      x = 135.276 to 142.956 um
+                            ``[5]``, ``[4]``, ``[3]``, ``[2]``, ``[7]``,
+                            ``[1]``
+  south edge, 2 on M5       ``scan_in[6]``, ``scan_in[7]``               x = 206.028 to 206.988 um
+  ========================= ============================================ ==============================
+
+* The supply pins are the M9 straps at 3.1's x positions (VDD at 9.16 + 10 k um, VSS at 4.16 + 10 k um),
+  over the core's height. Sign-off keeps the chip's 45 um bump grid over the block's origin, VDD at
+  (22.5 + 45 i, 22.5 + 45 j) um and VSS at (45 + 45 i, 45 + 45 j) um, with each 16 um pad landing on the
+  straps of its net beneath it. Over this outline that gives 6 columns of VDD bumps in 4 rows (36 source
+  points) and 6 columns of VSS bumps in 3 rows (24 points), since a fourth VSS row at y = 180 um lies beyond
+  the straps' ends. No VSS bump lies west of x = 45 um, so the floorplan keeps the delay lines out of the
+  strip west of the first cluster. The static drop is 1.90% on VDD (13.3 mV) and 2.14% on VSS (15.0 mV) in
+  run ws2, with each SRAM at 3 mW beyond its view, against the 3% that the block may take. A chip that places
+  the block off this grid must run the drop again.
+* The clock. Sign-off puts the mean clock arrival at the registers at 322.2 ps at SS and 192.6 ps at FF
+  (run ws2; 3.1: 348.9 ps at SS), the skew at 34.0 ps (3.1: 43.0 ps) and the port registers within 17.8 ps
+  of the mean (3.1: 18.0 ps). A chip that balances its clock to the block's mean arrival must take these
+  figures. ``scan_en`` is timed by the block's flow against 190 ps from the clock, as before, and now reaches
+  the eight SRAM clock gates and the eight row registers' gates.
+* Timing in run ws2: setup +26.7 ps at SS in the functional mode and +525.7 ps in shift, hold +8.7 ps at FF.
+* Power. On the sustained run the block draws (release run) mW, and on the sensor-rate run (release run) mW,
+  against 60.9 and 50.2 mW for release 3.1. Both include the specification's 3 mW for each SRAM.
+* The SRAMs stand upright in two clusters of four. Each cluster is two stacks of two that face each other
+  across a channel, where the cluster's four lanes sit beside the read data pins. The west stack of each
+  cluster is mirrored so that its pins face east, and the lower SRAM of each stack is mirrored north to south.
+  Origins are the lower left corners of the placed SRAMs:
+
+  ================================= ======= ====================== ===================== ===========
+  instance                          cluster place                  origin (um)           orientation
+  ================================= ======= ====================== ===================== ===========
+  ``u_line_buffer.u_sram_0.u_ram``  0       west stack, lower      (24.192, 2.184)       S
+  ``u_line_buffer.u_sram_1.u_ram``  0       west stack, upper      (24.192, 95.040)      FN
+  ``u_line_buffer.u_sram_2.u_ram``  0       east stack, lower      (85.968, 2.184)       FS
+  ``u_line_buffer.u_sram_3.u_ram``  0       east stack, upper      (85.968, 95.040)      N
+  ``u_line_buffer.u_sram_4.u_ram``  1       west stack, lower      (158.976, 2.184)      S
+  ``u_line_buffer.u_sram_5.u_ram``  1       west stack, upper      (158.976, 95.040)     FN
+  ``u_line_buffer.u_sram_6.u_ram``  1       east stack, lower      (220.752, 2.184)      FS
+  ``u_line_buffer.u_sram_7.u_ram``  1       east stack, upper      (220.752, 95.040)     N
+  ================================= ======= ====================== ===================== ===========
+
+* Scan. Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` through 8,318 flip-flops, 1,039 in chains 0
+  and 4 and 1,040 in each of the others, so scan patterns must be generated again from the derivative's
+  chain table. No chain's output is the complement of its input, although 4,158 flops hold the complement of
+  their bit (the table marks each). ``scan_en`` opens the SRAM gates, so the SRAMs are clocked in every shift
+  cycle with whatever the chains hold and lose their contents, and the block must be reset after scan test,
+  as for 3.1.
+* Spares. The spare set of release 1.2 stands in ten islands placed again for the outline, two in each of the
+  west strip, both channels, the region between the clusters and the east strip (``west_south`` to
+  ``east_north``): 490 spares and 60 tie cells, all unused. Every logic cell lies within 73.9 um of a spare of
+  each type and every row site within 74.0 um (``make wide-check-spares``, ``make wide-spare-reach``),
+  against the 84 um rule.
+* The views come from ``make wide-views``, in ``build/wide/views``, with the same files as 3.1, the spare list
+  and a manifest that names the commit. The GDS holds eight instances of an empty ``fakeram7_256x256`` cell.
+
+An integrator must not assume more than the views carry:
+
+* The SRAM's timing. ``fakeram7_256x256`` has one typical timing view, which sign-off uses at every corner with
+  a 10% derate, so every figure of a path through an SRAM is an estimate.
+* The SRAM's layout. The kit has none for this macro either, so the chip's GDS must bring its own SRAM layout
+  under the name ``fakeram7_256x256``, within the LEF's 33.25 x 84 um.
+* LVS with devices. Sign-off traces the GDS's metal and vias to the cells' pins and takes the SRAMs as black
+  boxes with their LEF pins.
+* The drop beyond its static value. Only the static drop at the sustained run's power was checked. Up to eight
+  SRAMs read in the same cycle, five times in each packet (cycles 8, 14, 21, 28 and 35, specification, The
+  wide-memory derivative), so the current peaks within every 33 cycles. No dynamic drop or electromigration
+  analysis was run.
+* Sign-off. Run ws2 passes 29 of sign-off's checks, and the record check stays open until the release run,
+  so the derivative is not signed off before that run.
+
+The derivative's sources are in ``wide/``. Its RTL is the low-power derivative's copy with the new units of
+``wide/rtl/`` in place of the line buffer and its SRAM wrapper and ``wide/rtl.patch`` on the units that
+change, and its bench the locked bench with ``wide/bench.patch``, which only adds lines. Its stage scripts are
+the 1.0 scripts with ``compact/flow.patch``, ``lp/flow.patch`` and ``wide/flow.patch`` on top, with the
+derivative's own floorplan and channel rule from ``wide/flow/``. Its SDC files stand whole in
+``wide/constraints``. make writes the patched copies under ``build/wide`` and runs the 1.0 stage rules on them
+from a tree there, whose copy of the tool layer names the 256 x 256 SRAM's views.
 
 Changes from release 1.2
 ------------------------

@@ -89,6 +89,9 @@ if {$spares} {
     lappend rows [list inanga_hdn_spares.tsv "Spare and tie cells: instance, island, type, cell, origin, orientation" all none $commit]
 }
 
+# Only a level that uses spares has its spare check compare their gates and loads with the spare map
+set used_spares [expr {$spares && [regexp -line {^pass gates} [read_text $check_dir/spares.log]]}]
+
 foreach row [lrange $rows 1 end] {
     if {![file exists $views_dir/[lindex $row 0]]} { error "[lindex $row 0] is missing from $views_dir" }
 }
@@ -143,7 +146,7 @@ Read back
 - The netlist, the SPEF and each SDC in a fresh timer with the kit's libraries. The SDC sources nothing,
   every object it names exists, every net with a load has parasitics, and paths are found at SS and FF.[expr {$spares ? "
 - The spare list, written by the spare check (``make $spares_target``) from the final DEF, after it checked
-  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist[expr {$spares_target eq "check-spares" ? "" : ",\n  and the used spares' gates and loads against the spare map"}]." : ""}]
+  the spares' count, ties, open outputs, scan and distance on the DEF and the netlist[expr {$used_spares ? ",\n  and the used spares' gates and loads against the spare map" : ""}]." : ""}]
 
 ``make $proof_target`` proved the netlist equal to $reference_design with ``scan_en`` held at 0 and the scan
 outputs left out.
