@@ -1,6 +1,6 @@
 # Flat synthesis of inanga_hdn at the slow corner
-# Usage: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
-lassign $argv file_list sdc_file out_dir threads
+# Usage: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS SRAM_MACRO
+lassign $argv file_list sdc_file out_dir threads sram_macro
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set_thread_count $threads
@@ -14,7 +14,7 @@ foreach vt {LVT SLVT} {
     read_liberty $platform/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $platform/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $platform/fakeram7_2048x39.lib
+read_liberty $platform/$sram_macro.lib
 
 # Cell choice
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN, which SDFH replaces one to one. The

@@ -6,6 +6,9 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
+# SRAM macro whose views synthesis, equivalence and the GDS merge read
+SRAM_MACRO ?= fakeram7_2048x39
+
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS := $(foreach vt,LVT SLVT,\
 	$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -13,12 +16,12 @@ EQ_LIBS := $(foreach vt,LVT SLVT,\
 	$(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-	$(ASAP7_LIBS)/fakeram7_2048x39.lib
+	$(ASAP7_LIBS)/$(SRAM_MACRO).lib
 
 comma := ,
 
 # Synthesis
-SYNTH_CMD = $(GATESYN) tools/synth.tcl $(FLOW_DIR)/sources.f constraints/func.sdc $(FLOW_DIR)/synth $(THREADS) \
+SYNTH_CMD = $(GATESYN) tools/synth.tcl $(FLOW_DIR)/sources.f constraints/func.sdc $(FLOW_DIR)/synth $(THREADS) $(SRAM_MACRO) \
 	> $(FLOW_DIR)/synth/gatesyn.log 2>&1
 
 # Layout stages: one script each, run to its end
@@ -77,7 +80,7 @@ ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_CMD = $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final/inanga_hdn.def $(FLOW_DIR)/final/inanga_hdn.gds \
 	$(ASAP7_PLATFORM)/KLayout/asap7.lyt $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(ASAP7_PLATFORM)/lef/fakeram7_2048x39.lef \
+	$(ASAP7_PLATFORM)/lef/$(SRAM_MACRO).lef \
 	$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
