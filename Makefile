@@ -164,8 +164,10 @@ test-check-space:
 
 # Static drop of the grid on the placed design, fed at the sign-off bumps of the level
 IR_LEVEL ?= inanga_hdn
+IR_INPUT ?= $(FLOW_DIR)/5_place.def
+IR_LOGIC_MW ?= 10.9
 ir-estimate: place
-	IR_DB=$(FLOW_DIR)/5_place.def IR_OUT=$(FLOW_DIR)/ir_estimate IR_LEVEL=$(IR_LEVEL) $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/ir_estimate.tcl \
+	IR_DB=$(IR_INPUT) IR_OUT=$(FLOW_DIR)/ir_estimate IR_LEVEL=$(IR_LEVEL) IR_LOGIC_MW=$(IR_LOGIC_MW) $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/ir_estimate.tcl \
 		> $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -h '^IR' $(FLOW_DIR)/ir_estimate.log
 

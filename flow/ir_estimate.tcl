@@ -28,24 +28,25 @@ dict for {layer ohms} [dict merge $sheet_ohms $cut_ohms] { [$tech findLayer $lay
 set level [expr {[info exists ::env(IR_LEVEL)] ? $::env(IR_LEVEL) : "inanga_hdn"}]
 set config $root/signoff/$level.toml
 set limits $root/signoff/$level.limits.toml
-if {![regexp -line {^macro_mw\.fakeram7_2048x39 = ([0-9.]+)} [read [open $limits]] -> sram_mw]} {
+if {![regexp -line "^macro_mw\\.$sram_master = (\[0-9.\]+)" [read [open $limits]] -> sram_mw]} {
     error "no SRAM power in $limits"
 }
-puts "level $level: each SRAM at $sram_mw mW"
+set logic_mw [expr {[info exists ::env(IR_LOGIC_MW)] ? $::env(IR_LOGIC_MW) : 10.9}]
+puts "level $level: each $sram_master at $sram_mw mW, the rest at $logic_mw mW"
 
 # Power by instance
 # Each SRAM takes its level's figure from the specification's limits, as sign-off does. The rest of the run's
-# power, 10.9 mW, is shared out by cell area.
-set logic_mw 10.9
+# power (IR_LOGIC_MW, 10.9 mW unless given) is shared out by cell area. Fill and decap cells draw none, so that
+# a routed block's fill does not spread the logic's current over the empty rows.
 set logic_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
     set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight]}]
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$inst isPlaced]} continue
+    if {![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
         set watts [expr {$sram_mw * 1e-3}]
     } else {

@@ -12,8 +12,7 @@ WIDE_LEFS = $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFO
 
 .PHONY: wide-tree wide-synth wide-place wide-cts wide-global-route wide-route wide-finish wide-outline wide-measure
 
-# Stage scripts with the three patches and the derivative's own files, and links to the rest. The tool layer is
-# copied with the SRAM's views named in place of the 2048 x 39 macro's, since it names them in its command lines.
+# Stage scripts with the three patches and the derivative's own files, and links to the rest
 wide-tree:
 	@mkdir -p $(WIDE_FLOW) && fresh=$$(mktemp -d $(WIDE_DIR)/flow_scripts.XXXXXX) && cp -r flow/. $$fresh/ \
 		&& patch -p2 -s -d $$fresh < compact/flow.patch \
@@ -23,18 +22,17 @@ wide-tree:
 		&& mkdir -p $(WIDE_TREE)/build && rm -rf $(WIDE_TREE)/flow && mv $$fresh $(WIDE_TREE)/flow
 	@for entry in $(WIDE_LINKS); do ln -sfn $(abspath $$entry) $(WIDE_TREE)/$$entry; done
 	@rm -rf $(WIDE_TREE)/scripts && cp -r scripts $(WIDE_TREE)/scripts && cp wide/scripts/*.tcl $(WIDE_TREE)/scripts/
-	@fresh=$$(mktemp -d $(WIDE_DIR)/tools.XXXXXX) && cp -r tools/. $$fresh/ \
-		&& sed -i 's/fakeram7_2048x39/fakeram7_256x256/g' $$fresh/tools.mk $$fresh/synth.tcl \
-		&& if [ -d $(WIDE_TREE)/tools ] && diff -r -q $$fresh $(WIDE_TREE)/tools > /dev/null 2>&1; then rm -rf $$fresh; \
-		else rm -rf $(WIDE_TREE)/tools && mv $$fresh $(WIDE_TREE)/tools; fi
+	@if [ -d $(WIDE_TREE)/tools ] && [ ! -L $(WIDE_TREE)/tools ]; then rm -rf $(WIDE_TREE)/tools; fi
+	@ln -sfn $(abspath tools) $(WIDE_TREE)/tools
 	@ln -sfn $(abspath wide/constraints) $(WIDE_TREE)/constraints
 	@ln -sfn $(abspath $(WIDE_SRC)/rtl) $(WIDE_TREE)/rtl && ln -sfn $(abspath $(WIDE_SRC)/tb) $(WIDE_TREE)/tb
 	@ln -sfn $(abspath $(WIDE_FLOW)) $(WIDE_TREE)/build/flow
 
-# A 1.0 make target, run in the derivative's tree on its sources; the spare plan and the pin table join the
-# inputs that every stage hashes
+# A 1.0 make target, run in the derivative's tree on its sources with its SRAM macro; the spare plan and the
+# pin table join the inputs that every stage hashes
 WIDE_SETUP_EXTRA := flow/spares.tcl wide/spares.tsv wide/pins.tsv
 WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_TREE) THREADS=$(THREADS) SOURCES='$(abspath $(WIDE_SOURCES))' \
+	SRAM_MACRO=fakeram7_256x256 \
 	SETUP='flow/settings.tcl flow/setup.tcl tools/hooks/layout_options.tcl $(WIDE_SETUP_EXTRA)'
 
 wide-synth: wide-src wide-tree
@@ -75,6 +73,13 @@ test-wide-outline:
 	else \
 		tail -3 $(WIDE_CHECKS)/bad_outline.txt; echo "the outline failed for another reason"; exit 1; \
 	fi
+
+# Static drop estimate of the routed block, or of the DEF given (relative to the derivative's tree), fed at the
+# level's bumps. The rest of the power is ws2's total on the sustained run less its SRAM rows (41.65 - 28.65 mW).
+WIDE_IR_INPUT ?= build/flow/final/inanga_hdn.def
+.PHONY: wide-ir-estimate
+wide-ir-estimate: wide-src wide-tree
+	$(WIDE_MAKE) -o place ir-estimate IR_LEVEL=inanga_hdn_wide IR_LOGIC_MW=13.0 IR_INPUT=$(WIDE_IR_INPUT)
 
 # Spares of the derivative's plan on the routed block, from every logic cell and from every row site
 .PHONY: wide-check-spares wide-spare-reach
