@@ -11,7 +11,7 @@ WIDE_CHECK_MAKE = $(WIDE_MAKE) -o global_place -o place -o finish
 # Every check, as for the low-power derivative. All run; the target fails if any failed.
 WIDE_TREE_CHECKS := ci-flow check-floorplan check-floorplan-final check-clock check-targets
 WIDE_OWN_CHECKS := wide-scan-shift wide-fourstate wide-check-spares wide-channels wide-spare-reach wide-classes \
-	wide-sram-clocks wide-schedule wide-unit-bench wide-assertions
+	wide-sram-clocks wide-schedule wide-unit-bench wide-assertions wide-pin-order wide-crossings
 wide-checks: wide-src wide-tree
 	@failed=; \
 	for check in $(WIDE_TREE_CHECKS); do \
@@ -130,3 +130,22 @@ test-wide-check-targets:
 		done; \
 		if [ $$status -eq 0 ]; then echo "check-targets failed every bad input, as it must"; fi; \
 		exit $$status
+
+# Signal pins of the routed DEF on the edges and in the order of release 3.1's pin table
+.PHONY: wide-pin-order test-wide-pin-order
+wide-pin-order:
+	@mkdir -p $(WIDE_CHECKS)
+	python3 wide/pin_order.py $(WIDE_FINAL)/inanga_hdn.def compact/pins.tsv > $(WIDE_CHECKS)/pin_order.log 2>&1; \
+		status=$$?; cat $(WIDE_CHECKS)/pin_order.log; exit $$status
+
+# The check must fail on the routed DEF with the first two scan inputs exchanged
+test-wide-pin-order:
+	@mkdir -p $(WIDE_CHECKS)
+	python3 wide/swap_pins.py $(WIDE_FINAL)/inanga_hdn.def 'scan_in[0]' 'scan_in[1]' > $(WIDE_CHECKS)/swapped_pins.def
+	@if python3 wide/pin_order.py $(WIDE_CHECKS)/swapped_pins.def compact/pins.tsv > $(WIDE_CHECKS)/bad_pin_order.log 2>&1; then \
+		echo "the pin order check passed two exchanged pins"; exit 1; \
+	elif grep -q '^PIN ORDER FAIL: the order differs' $(WIDE_CHECKS)/bad_pin_order.log; then \
+		grep -h '^south' $(WIDE_CHECKS)/bad_pin_order.log; echo "the pin order check failed the exchanged pins, as it must"; \
+	else \
+		tail -3 $(WIDE_CHECKS)/bad_pin_order.log; echo "the pin order check failed for another reason"; exit 1; \
+	fi
