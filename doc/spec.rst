@@ -1276,16 +1276,16 @@ read, a base replaced while a window still reads its line, and two stored taps o
 Names
 ~~~~~
 
-=========================================== ==============================================================
-instance or register                        contents
-=========================================== ==============================================================
-``u_line_buffer``                           ``hdn_wide_line_buffer``: bases, pointers, schedule, row and
-                                            write registers, header registers
-``u_line_buffer.u_sram_<k>``                ``hdn_wide_sram``, the wrapper of SRAM k (``u_ram``)
+============================================= ==============================================================
+instance or register                          contents
+============================================= ==============================================================
+``u_line_buffer``                             ``hdn_wide_line_buffer``: bases, pointers, schedule, row and
+                                              write registers, header registers
+``u_line_buffer.u_sram_<k>``                  ``hdn_wide_sram``, the wrapper of SRAM k (``u_ram``)
 ``u_line_buffer.g_sram_clock[k].u_sram_gate`` SRAM k's clock gate, enabled by ``enable_q[k]``, test enable
-                                            on ``scan_en``
-``u_lane_<s>``                              lane s: SRAM lanes 0 to 7, raw lane 8, prior lane 9
-=========================================== ==============================================================
+                                              on ``scan_en``
+``u_lane_<s>``                                lane s: SRAM lanes 0 to 7, raw lane 8, prior lane 9
+============================================= ==============================================================
 
 What stays
 ~~~~~~~~~~
@@ -1316,7 +1316,6 @@ from 710 to 3,492. The planned size is corrected to about 30,000 cells. With the
 the placement's 4,385 tap and end cells, 42 steps give a core 58.91% full and 41 steps 61.88%, so the outline
 stays at 42 steps, a die of 272.16 x 181.44 um and a core of 267.84 x 177.12 um.
 
-========================= ============== ==============
 ========================== ================ ================
 unit                       3.1 cells/um2    wide cells/um2
 ========================== ================ ================
@@ -1379,6 +1378,27 @@ The west pins are centred on the west edge (y = 77.58 to 103.88 um) and the east
 groups at a spacing of 0.96 um: ``scan_in[0]`` to ``scan_in[5]``, ``scan_en`` and ``rst_n`` under channel 0
 (x = 68.36 to 75.08 um), ``clk`` and the scan outputs between the clusters (x = 135.28 to 142.96 um), and
 ``scan_in[6]`` and ``scan_in[7]`` under channel 1 (x = 206.03 to 206.99 um). The spare plan has ten islands.
+
+Power
+~~~~~
+
+The derivative's power targets are two ceilings on the block's total from sign-off's power check, on the same
+two runs as release 3.1: the sustained run of the whole sign-off, and the power check alone with the bench
+paced at the sensor's rate (``+sensor_rate``).
+
+================  ========  ===================
+run               ceiling   release 3.1
+================  ========  ===================
+sustained         45.0 mW   60.89 mW
+sensor rate       40.0 mW   50.2 mW
+================  ========  ===================
+
+The limits add 3 mW for each SRAM whatever it does, so 24 mW of each ceiling is taken before the first access,
+and 21 mW on the sustained run and 16 mW at the sensor's rate remain for the SRAM views, the clock tree and the
+logic. ``make wide-power-targets`` checks both ceilings and prints each total beside release 3.1's, and ``make
+test-wide-power-targets`` shows it failing with the two levels' folders swapped. Both SRAM views are typical
+only and charge a 256 x 256 access exactly what they charge a 2048 x 39 access, so every figure against the
+ceilings is an estimate.
 
 Verification
 ~~~~~~~~~~~~

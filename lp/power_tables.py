@@ -9,7 +9,8 @@ from pathlib import Path
 
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 EDGE_HEADER = ["run", "sram", "enabled", "cycles"]
-SRAM_COUNT = 9
+# The banks with three row slots name SRAM k by its slot and phase (u_sram_1_2 is k = 5), the wide bank by k
+SRAM_MACRO = re.compile(r"^u_line_buffer\.u_sram_(\d+)(?:_(\d+))?\.u_ram$")
 
 # Figures of sign-off's power check, in the order of the totals table
 GROUPS = [
@@ -111,7 +112,7 @@ def read_figures(path):
     return values
 
 
-def read_edges(path, workload):
+def read_edges(path, workload, sram_count):
     """Enabled edges and cycles of each SRAM in one run of an edge table; comment lines start with #."""
     lines = [line for line in read_lines(path) if not line.startswith("#")]
     header = lines[0].split("\t") if lines else []
@@ -125,7 +126,7 @@ def read_edges(path, workload):
             fail(f"{path} row {line_number}: unparsed line: {line[:80]}")
         run = fields[column["run"]]
         sram, enabled, cycles = (int(fields[column[name]]) for name in EDGE_HEADER[1:])
-        if sram >= SRAM_COUNT or cycles == 0 or enabled > cycles:
+        if sram >= sram_count or cycles == 0 or enabled > cycles:
             fail(f"{path} row {line_number}: SRAM {sram} with {enabled} enabled of {cycles} cycles")
         if (run, sram) in edges:
             fail(f"{path} row {line_number}: SRAM {sram} of run {run} given twice")
@@ -137,10 +138,10 @@ def read_edges(path, workload):
         workload = runs[0]
     if workload not in runs:
         fail(f"{path} has no run {workload}")
-    missing = [sram for sram in range(SRAM_COUNT) if (workload, sram) not in edges]
+    missing = [sram for sram in range(sram_count) if (workload, sram) not in edges]
     if missing:
         fail(f"{path}: run {workload} has no counts for SRAM {' '.join(map(str, missing))}")
-    return workload, [edges[workload, sram] for sram in range(SRAM_COUNT)]
+    return workload, [edges[workload, sram] for sram in range(sram_count)]
 
 
 # Units
@@ -157,7 +158,7 @@ TOP_UNITS = [
 
 
 def unit_of(name):
-    if re.match(r"^u_line_buffer\.u_sram_\d_\d\.u_ram$", name):
+    if SRAM_MACRO.match(name):
         return "SRAM macros"
     if re.match(r"^u_line_buffer\.g_sram_clock\[\d+\]\.", name):
         return "SRAM clock gates"
@@ -169,13 +170,26 @@ def unit_of(name):
     return "flat logic at the top"
 
 
+def sram_macros(instances):
+    macros = {}
+    for name in instances:
+        match = SRAM_MACRO.match(name)
+        if match:
+            k = int(match.group(1)) if match.group(2) is None else 3 * int(match.group(1)) + int(match.group(2))
+            if k in macros:
+                fail(f"SRAMs {macros[k]} and {name} share the index {k}")
+            macros[k] = name
+    if not macros:
+        fail("no SRAM macro among the instances")
+    missing = [k for k in range(max(macros) + 1) if k not in macros]
+    if missing:
+        fail(f"no SRAM {' '.join(map(str, missing))} among the instances")
+    return [macros[k] for k in range(len(macros))]
+
+
 def sram_rows(instances):
     rows = []
-    for k in range(SRAM_COUNT):
-        slot, phase = divmod(k, 3)
-        macro = f"u_line_buffer.u_sram_{slot}_{phase}.u_ram"
-        if macro not in instances:
-            fail(f"no SRAM {macro} among the instances")
+    for k, macro in enumerate(sram_macros(instances)):
         gate = [values for name, values in instances.items()
                 if name.startswith(f"u_line_buffer.g_sram_clock[{k}].")]
         chain = [values for name, values in instances.items()
@@ -183,7 +197,7 @@ def sram_rows(instances):
         gate_mw = sum(values[4] for values in gate) * 1e3 if gate else None
         chain_mw = sum(values[4] for values in chain) * 1e3
         macro_mw = instances[macro][4] * 1e3
-        rows.append({"k": k, "sram": f"u_sram_{slot}_{phase}", "macro_internal": instances[macro][1] * 1e3,
+        rows.append({"k": k, "sram": macro.split(".")[1], "macro_internal": instances[macro][1] * 1e3,
                      "macro": macro_mw, "gate": gate_mw, "chain_cells": len(chain), "chain": chain_mw,
                      "sum": macro_mw + (gate_mw or 0.0) + chain_mw})
     return rows
@@ -311,7 +325,7 @@ def sram_table(run, edges, clock_mw, tidy):
     if share:
         header += ["enabled", "cycles", "enabled share", "idle saving"]
     rows = []
-    for entry, k in zip(run.srams, range(SRAM_COUNT)):
+    for k, entry in enumerate(run.srams):
         row = [k, entry["sram"], entry["macro_internal"], entry["macro"], entry["gate"], entry["chain_cells"],
                entry["chain"], entry["sum"]]
         if share:
@@ -324,7 +338,7 @@ def sram_table(run, edges, clock_mw, tidy):
              None if run.srams[0]["gate"] is None else sum(row[4] for row in rows), sum(row[5] for row in rows),
              sum(row[6] for row in rows), sum(row[7] for row in rows)]
     if share:
-        total += ["", "", sum(share) / SRAM_COUNT, sum(row[11] for row in rows)]
+        total += ["", "", sum(share) / len(share), sum(row[11] for row in rows)]
     rows.append(total)
     note = "" if run.srams[0]["gate"] is not None else ", no SRAM clock gates"
     simple_table(f"SRAM clock rows, {run.label} (mW{note})", header, rows)
@@ -336,7 +350,7 @@ def saving_table(before, after, edges, clock_mw, tidy):
     if share:
         header += ["enabled share", "predicted", "measured - predicted"]
     rows = []
-    for k in range(SRAM_COUNT):
+    for k in range(len(before.srams)):
         drop = before.srams[k]["sum"] - after.srams[k]["sum"]
         row = [k, before.srams[k]["sram"], before.srams[k]["sum"], after.srams[k]["sum"], drop]
         if share:
@@ -347,7 +361,7 @@ def saving_table(before, after, edges, clock_mw, tidy):
             tidy.add(f"{before.label} to {after.label}", "saving", row[1], quantity.replace(" ", "_"), value)
     total = ["all", ""] + [sum(row[column] for row in rows) for column in (2, 3, 4)]
     if share:
-        total += [sum(share) / SRAM_COUNT, sum(row[6] for row in rows), sum(row[7] for row in rows)]
+        total += [sum(share) / len(share), sum(row[6] for row in rows), sum(row[7] for row in rows)]
     rows.append(total)
     block_drop = before.figures["power_mw"] - after.figures["power_mw"]
     rows.append(["block", "total", before.figures["power_mw"], after.figures["power_mw"], block_drop]
@@ -373,9 +387,12 @@ def main():
     labels = [run.label for run in runs]
     if len(set(labels)) != len(labels):
         fail(f"two runs share a label: {' '.join(labels)}")
+    counts = sorted({len(run.srams) for run in runs})
     edges = None
     if args.edges:
-        workload, edges = read_edges(Path(args.edges), args.workload)
+        if len(counts) != 1:
+            fail(f"one edge table for runs of {' and '.join(map(str, counts))} SRAMs")
+        workload, edges = read_edges(Path(args.edges), args.workload, counts[0])
         print(f"Clock edges of run {workload} from {args.edges}")
         print()
     elif args.workload:
@@ -387,8 +404,10 @@ def main():
     for run in runs:
         units_table(run, tidy)
         sram_table(run, edges, args.clock_mw, tidy)
+    # SRAM by SRAM only between banks of one size
     for after in runs[1:]:
-        saving_table(runs[0], after, edges, args.clock_mw, tidy)
+        if len(after.srams) == len(runs[0].srams):
+            saving_table(runs[0], after, edges, args.clock_mw, tidy)
     if args.tsv:
         tidy.write(args.tsv)
 
