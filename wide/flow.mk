@@ -30,7 +30,7 @@ wide-tree:
 
 # A 1.0 make target, run in the derivative's tree on its sources with its SRAM macro; the spare plan and the
 # pin table join the inputs that every stage hashes
-WIDE_SETUP_EXTRA := flow/spares.tcl wide/spares.tsv wide/pins.tsv
+WIDE_SETUP_EXTRA := flow/spares.tcl flow/scan_leaves.tcl wide/spares.tsv wide/pins.tsv
 WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_TREE) THREADS=$(THREADS) SOURCES='$(abspath $(WIDE_SOURCES))' \
 	SRAM_MACRO=fakeram7_256x256 \
 	SETUP='flow/settings.tcl flow/setup.tcl tools/hooks/layout_options.tcl $(WIDE_SETUP_EXTRA)'
