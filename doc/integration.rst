@@ -132,8 +132,8 @@ Release 4.0 is the function of release 3.1, cycle for cycle, with the line buffe
 ``fakeram7_256x256`` SRAMs (256 words of 256 bits, 33.25 x 84 um) instead of nine ``fakeram7_2048x39``.
 It keeps 3.1's ports, clock, modes, SDC files, port budgets, drivers and loads, and its SRAM clocks gated by
 their chip enables. It is not a drop-in for 3.1, because the outline, the pins' positions and the bump points
-are its own. The figures below come from run ws2, the whole sign-off of layout wf5 (runs/wide.rst), until
-the release run gives its own. For the chip the differences are these:
+are its own. The figures below come from run ws3, the whole sign-off of layout wf6 (runs/release_4_0.rst),
+until the release run gives its own. For the chip the differences are these:
 
 * The outline is 272.16 x 181.44 um (49,381 um2, 80% of 3.1's), 42 of the compact derivative's die steps of
   6.48 x 4.32 um, still 1.5:1 with the long side west to east. The core lies 2.16 um inside each edge.
@@ -161,17 +161,19 @@ the release run gives its own. For the chip the differences are these:
   straps of its net beneath it. Over this outline that gives 6 columns of VDD bumps in 4 rows (36 source
   points) and 6 columns of VSS bumps in 3 rows (24 points), since a fourth VSS row at y = 180 um lies beyond
   the straps' ends. No VSS bump lies west of x = 45 um, so the floorplan keeps the delay lines out of the
-  strip west of the first cluster. The static drop is 1.90% on VDD (13.3 mV) and 2.14% on VSS (15.0 mV) in
-  run ws2, with each SRAM at 3 mW beyond its view, against the 3% that the block may take. A chip that places
+  strip west of the first cluster. The static drop is 1.90% on VDD (13.3 mV) and 2.13% on VSS (14.9 mV) in
+  run ws3, with each SRAM at 3 mW beyond its view, against the 3% that the block may take. A chip that places
   the block off this grid must run the drop again.
-* The clock. Sign-off puts the mean clock arrival at the registers at 322.2 ps at SS and 192.6 ps at FF
-  (run ws2; 3.1: 348.9 ps at SS), the skew at 34.0 ps (3.1: 43.0 ps) and the port registers within 17.8 ps
+* The clock. Sign-off puts the mean clock arrival at the registers at 320.5 ps at SS and 191.6 ps at FF
+  (run ws3; 3.1: 348.9 ps at SS), the skew at 29.9 ps (3.1: 43.0 ps) and the port registers within 12.8 ps
   of the mean (3.1: 18.0 ps). A chip that balances its clock to the block's mean arrival must take these
   figures. ``scan_en`` is timed by the block's flow against 190 ps from the clock, as before, and now reaches
   the eight SRAM clock gates and the eight row registers' gates.
-* Timing in run ws2: setup +26.7 ps at SS in the functional mode and +525.7 ps in shift, hold +8.7 ps at FF.
-* Power. On the sustained run the block draws (release run) mW, and on the sensor-rate run (release run) mW,
-  against 60.9 and 50.2 mW for release 3.1. Both include the specification's 3 mW for each SRAM.
+* Timing in run ws3: setup +29.7 ps at SS in the functional mode and +527.4 ps in shift, hold +8.7 ps at FF.
+* Power. On the sustained run the block draws 41.6 mW (run ws3), and on the sensor-rate run 36.7 mW
+  (sign-off's power check alone on wf6), against 60.9 and 50.2 mW for release 3.1 and the specification's
+  ceilings of 45.0 and 40.0 mW. Both include the specification's 3 mW for each SRAM, 24 mW in all, as a
+  steady draw.
 * The SRAMs stand upright in two clusters of four. Each cluster is two stacks of two that face each other
   across a channel, where the cluster's four lanes sit beside the read data pins. The west stack of each
   cluster is mirrored so that its pins face east, and the lower SRAM of each stack is mirrored north to south.
@@ -198,8 +200,8 @@ the release run gives its own. For the chip the differences are these:
   as for 3.1.
 * Spares. The spare set of release 1.2 stands in ten islands placed again for the outline, two in each of the
   west strip, both channels, the region between the clusters and the east strip (``west_south`` to
-  ``east_north``): 490 spares and 60 tie cells, all unused. Every logic cell lies within 73.9 um of a spare of
-  each type and every row site within 74.0 um (``make wide-check-spares``, ``make wide-spare-reach``),
+  ``east_north``): 490 spares and 60 tie cells, all unused. Every logic cell lies within 73.6 um of a spare of
+  each type and every row site within 73.7 um (``make wide-check-spares``, ``make wide-spare-reach``),
   against the 84 um rule.
 * The views come from ``make wide-views``, in ``build/wide/views``, with the same files as 3.1, the spare list
   and a manifest that names the commit. The GDS holds eight instances of an empty ``fakeram7_256x256`` cell.
@@ -214,9 +216,10 @@ An integrator must not assume more than the views carry:
   boxes with their LEF pins.
 * The drop beyond its static value. Only the static drop at the sustained run's power was checked. Up to eight
   SRAMs read in the same cycle, five times in each packet (cycles 8, 14, 21, 28 and 35, specification, The
-  wide-memory derivative), so the current peaks within every 33 cycles. No dynamic drop or electromigration
-  analysis was run.
-* Sign-off. Run ws2 passes 29 of sign-off's checks, and the record check stays open until the release run,
+  wide-memory derivative), so the views put about 23 mW (33 mA) of SRAM current in each read cycle against a
+  mean of 4.1 mW over the packet (runs/release_4_0.rst). No dynamic drop or electromigration analysis was
+  run.
+* Sign-off. Run ws3 passes 29 of sign-off's checks, and the record check stays open until the release run,
   so the derivative is not signed off before that run.
 
 The derivative's sources are in ``wide/``. Its RTL is the low-power derivative's copy with the new units of
@@ -225,7 +228,7 @@ change, and its bench the locked bench with ``wide/bench.patch``, which only add
 the 1.0 scripts with ``compact/flow.patch``, ``lp/flow.patch`` and ``wide/flow.patch`` on top, with the
 derivative's own floorplan and channel rule from ``wide/flow/``. Its SDC files stand whole in
 ``wide/constraints``. make writes the patched copies under ``build/wide`` and runs the 1.0 stage rules on them
-from a tree there, whose copy of the tool layer names the 256 x 256 SRAM's views.
+from a tree there, with the tool layer's SRAM setting naming the 256 x 256 SRAM.
 
 Changes from release 1.2
 ------------------------

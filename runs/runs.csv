@@ -95,3 +95,11 @@ ci16,2026-12-21,commit 6b91500 from a clean clone (CI with the wide-memory deriv
 wf5,2026-12-21,wide-memory full pass 5: both delay lines between the clusters (scripts of 9daeb35; RTL 0ef276f); read path halves +666.5 and +568.7 ps,9_finish,25.1,0.0,8.9,0,0,6663.8,41053,61.42,568.7,wide.rst
 ws2,2026-12-21,whole sign-off of wf5: 29 passed; record open (no row until the release run); skew 34.0 ps; drop 1.90% VDD and 2.14% VSS; 41.65 mW sustained,sign-off,26.7,0.0,8.7,0,0,6663.8,41053,61.42,568.7,wide.rst
 ci17,2026-12-21,commit 3df746f from a clean clone (CI; 20 min 53 s alone); the derivative placed at +48.9 ps as in wf5,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,wide.rst
+wa1,2026-12-21,trial: accumulate array regrouped by cluster (lanes 0-3; 4-7; 8 and 9) on the frozen RTL (not committed); routed wire 506705 um; 42.06 mW sustained (power check alone); not taken,9_finish,42.6,0.0,10.1,0,0,6769.2,43090,61.64,589.3,release_4_0.rst
+wh1,2026-12-21,trial: scan chains ordered by clock leaf at the tree stage; 3587 hold buffers (wf5: 6540); sign-off slack/power/clocks alone: +29.7 ps; 41.56 mW; taken as wf6,9_finish,28.1,0.0,8.9,0,0,6428.5,38078,60.92,560.7,release_4_0.rst
+wh2,2026-12-21,trial: wh1 with no setup margin at global route; 3758 hold buffers; not signed off; not taken,9_finish,32.0,0.0,8.9,0,0,6441.7,38249,60.95,542.8,release_4_0.rst
+wh3,2026-12-21,trial: wh1 with no hold padding in any repair; 1443 hold buffers; sign-off hold +1.8 ps and setup +22.2 ps; not taken,9_finish,20.4,0.0,5.1,0,0,6244.3,35927,60.53,581.9,release_4_0.rst
+wh4,2026-12-21,trial: wh1 with no hold padding at the tree stage and global route; 2881 hold buffers; sign-off setup +22.1 ps; not taken,9_finish,20.3,0.0,9.4,0,0,6354.1,37365,60.76,582.0,release_4_0.rst
+wf6,2026-12-21,wide-memory layout of record: wf5 with the scan chains ordered by clock leaf (flow of bde396e; RTL 0ef276f); bit for bit wh1,9_finish,28.1,0.0,8.9,0,0,6428.5,38078,60.92,560.7,release_4_0.rst
+ws3,2026-12-21,whole sign-off of wf6: 29 passed; record open (no row until the release run); skew 29.9 ps; port registers 12.8 ps; drop 1.90% VDD and 2.13% VSS; 41.56 mW sustained; wire 522744 um,sign-off,29.7,0.0,8.7,0,0,6428.5,38078,60.92,560.6,release_4_0.rst
+wp6,2026-12-21,sign-off's power check alone on wf6 with the sensor-rate workload: 36.73 mW (3.1: 50.245 mW; ceiling 40.0 mW),sign-off,,,,,,6428.5,38078,60.92,,release_4_0.rst

@@ -296,6 +296,12 @@ to be weighed at closure.
 Not run or open
 ---------------
 
+The closure of the derivative for release 4.0 (runs/release_4_0.rst) settles several of these items: the tool
+layer's SRAM setting, the drop estimate for this level, ``make signoff`` with eight levels, the hold buffers'
+count (6,540 on wf5 after all repairs, where the figure above is the tree stage's alone), and a count of the stack
+crossings, which found 480 lane product bits crossing a stack rather than about 180. The list below is as it
+stood at the RTL freeze.
+
 * The record check is open (signoff/pending) until the derivative's release run.
 * ``flow/ir_estimate.tcl`` reads the 2048 x 39 SRAM's power key and was not run for this level; the figure
   above came from a copy made for the trial, which read 0.78% VDD and 1.29% VSS.

@@ -4,13 +4,17 @@ Inanga-HDN is the histogram denoising block of a SPAD time-of-flight depth proce
 pixel's 96-bin histogram by a weighted sum of its 3 x 3 neighborhood and its own filtered histogram from the
 previous frame, with weights that keep depth edges sharp, then finds the two strongest peaks and sends a
 depth in millimetres with every pixel, or a no-return code where the strongest peak is below a configured
-minimum height. It is written in SystemVerilog and closed flat on ASAP7 with nine 2048 x 39 SRAMs, as four
-designs of the same function and ports: 1.0625 GHz (release 1.3), 1.25 GHz in the same outline and pins
+minimum height. It is written in SystemVerilog and closed flat on ASAP7, as five designs of the same function
+and ports. Four hold nine 2048 x 39 SRAMs: 1.0625 GHz (release 1.3), 1.25 GHz in the same outline and pins
 (release 2.0), 1.0625 GHz in an outline of 78.6% of the area, with the pins on the same edges in the same
 order (the compact derivative, release 3.0), and that block with each SRAM's clock gated by its chip enable,
-a drop-in for 3.0 that draws 19% less at the sensor's rate (the low-power derivative, release 3.1). Each is
+a drop-in for 3.0 that draws 19% less at the sensor's rate (the low-power derivative, release 3.1). The fifth
+holds the line buffer in eight 256 x 256 SRAMs, in an outline of 80% of 3.1's area with the pins in 3.1's
+order on each edge, and draws 32% less than 3.1 on the sustained run and 27% less at the sensor's rate
+(the wide-memory derivative, release 4.0). Each is
 delivered as a routed block with GDS, LEF, Liberty, scan netlist, SPEF, SDC and a list of its spare cells
-(`make eco3-views`, `make grade-views`, `make compact-views` and `make lp-views`, doc/integration.rst).
+(`make eco3-views`, `make grade-views`, `make compact-views`, `make lp-views` and `make wide-views`,
+doc/integration.rst).
 
 ![routed block of release 3.1, supply wires and fill hidden](runs/pictures/s17_lp_routed.png)
 
@@ -24,7 +28,10 @@ holds the spares (ECO 2) on release 1.1 (ECO 1, the minimum peak height) on rele
 1.25 GHz grade: the RTL of 1.3, synthesized and laid out again at 800 ps, with the spares of 1.2 unused.
 Release 3.0 is the compact derivative: the RTL of 1.3, synthesized and laid out again at 941.176 ps in the
 smaller outline, with the spares of 1.2 placed again and unused. Release 3.1 is the low-power derivative: the
-RTL of 3.0 with a clock gate on each SRAM, laid out again in 3.0's outline and pins.
+RTL of 3.0 with a clock gate on each SRAM, laid out again in 3.0's outline and pins. Release 4.0 is the
+wide-memory derivative: the RTL of 3.1 with a new line buffer of eight 256 x 256 SRAMs, frozen at 0ef276f,
+synthesized and laid out in an outline of its own, 272.16 x 181.44 um (49,381 um2, 42 steps of the compact
+derivative's grid), with the spares of 1.2 placed again in ten islands and unused.
 
 The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
 9693faf (runs/release_1_3.rst). Those of 2.0 come from run s15, the same command in a clean checkout of commit
@@ -33,7 +40,9 @@ The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a 
 checkout of commit 6f56a31, which rebuilt and signed off all six levels in one run (runs/release_3_0.rst,
 runs/compact.rst). Those of 3.1 come from run s17, the same command in a clean checkout of commit e9d09c1,
 which rebuilt and signed off all seven levels in one run and measured 3.0 and 3.1 on the sensor-rate run
-(runs/release_3_1.rst, runs/lp.rst). The SRAM has only a typical timing view, so every figure of a path through it is an estimate. Cell counts give
+(runs/release_3_1.rst, runs/lp.rst). Those of 4.0 come from run ws3, the whole sign-off of layout wf6, built
+from commit bde396e (runs/release_4_0.rst, runs/wide.rst), which its release run repeats from a clean
+checkout. Both SRAMs have only a typical timing view, so every figure of a path through one is an estimate. Cell counts give
 the spare and tie cells apart, since they serve later fixes and not the size target. The port registers'
 distance from the mean clock arrival is that of sign-off's clocks check at SS (s14, and gs3 on the database
 that s15 rebuilt bit for bit). The project's clock check on the routed block reads 16.3 ps (s14) and 20.5 ps
@@ -41,29 +50,29 @@ that s15 rebuilt bit for bit). The project's clock check on the routed block rea
 5,547 clock pins (360.0 and 348.3 ps), while sign-off extracts the routed DEF itself (mean 341.8 and
 330.4 ps).
 
-| target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | release 3.0, compact (s16, 6f56a31) | release 3.1, low power (s17, e9d09c1) | source |
-|---|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941.176 ps (1.3, 3.0) and 800 ps (2.0), slack ≥ 0 | +47.1 ps (func), +527.9 ps (shift) | +30.5 ps (func), +397.4 ps (shift) | +17.8 ps (func), +502.1 ps (shift) | +52.6 ps (func), +519.0 ps (shift) | sign-off, slack |
-| hold at FF, 8 ps uncertainty | slack ≥ 0 | +8.5 ps in both modes | +7.1 ps in both modes | +4.6 ps in both modes | +5.2 ps in both modes | sign-off, slack |
-| SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | +438.1 ps (estimate) | +506.9 ps (estimate) | `make check-targets` on each block |
-| latency, header to first filtered word | ≤ 20 cycles, constant | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | bench, workload run |
-| throughput | ≤ 33 cycles a histogram | 33.0 (32.2 M/s) | 33.0 (37.9 M/s) | 33.0 (32.2 M/s) | 33.0 (32.2 M/s) | bench, workload run |
-| port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | met; port registers within 30.9 ps of the mean clock | met; port registers within 18.0 ps of the mean clock | sign-off, sdc and clocks (s14, gs3, cs4) |
-| static IR drop, bumps on a 45 um grid | ≤ 3% per rail, SRAMs at 3 mW (1.3, 3.0) and 3.53 mW (2.0) | 1.57% VDD (11.0 mV), 1.77% VSS (12.4 mV) | 1.81% (12.7 mV) VDD, 1.86% (13.0 mV) VSS | 1.15% (8.0 mV) VDD, 1.65% (11.6 mV) VSS | 1.08% (7.6 mV) VDD, 1.54% (10.8 mV) VSS | sign-off, ir |
-| SLVT share | ≤ 32% of cells | 15.53% | 20.04% | 18.71% | 18.84% | `make check-targets` |
-| signal layers / power layers | M1–M7 / M8–M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | sign-off routing, floorplan check |
-| drop-in | 2.0: the 1.3 outline, ports, pins and pin order; 3.0: the 1.3 ports and pin order; 3.1: the 3.0 outline, ports, pins and pin order | | 0 changes against the 1.3 DEF | 0 changes of ports and pin order against the 1.3 DEF | 0 changes of ports, pins, pin order and outline against the 3.0 DEF | sign-off, frozen |
-| metal-only fix (1.3) | no cell added, removed, moved or resized | 0 changes; 48 nets routed again (at most 115) | | | | sign-off, frozen and goals |
-| spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | 539 and 66 tie cells, all idle, worst distance 72.0 um, every row site within 80.0 um | spare checks |
-| outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0, 3.1) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | sign-off, goals and placement |
-| size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | 34,317 placed, and 605 spare and tie cells | sign-off, size and placement |
-| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | sign-off |
-| bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | sign-off |
-| equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl |
-| scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks` |
-| power on the sustained run | none | 65.2 mW, leakage 1.27 mW (estimate) | 76.6 mW, leakage 1.30 mW (estimate) | 65.4 mW, leakage 1.31 mW (estimate) | 60.9 mW, leakage 1.29 mW (estimate) | sign-off, power |
-| power on the sensor-rate run (50.7 cycles a histogram) | 3.1: SRAM clock saving ≥ 80% of the counted idle edges' 11.66 mW, total ≥ 10% below 3.0, sustained run not above 3.0 | | | 62.3 mW | 50.2 mW (19.3% lower); SRAMs with gates and chains 11.71 mW lower (100.4%) | `make lp-sensor-power`, `make lp-power-targets` |
-| wire length | none | 445,597 um | 445,970 um | 520,220 um | 365,174 um | sign-off, routing |
+| target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | release 3.0, compact (s16, 6f56a31) | release 3.1, low power (s17, e9d09c1) | release 4.0, wide memory (ws3 on wf6, bde396e) | source |
+|---|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941.176 ps (1.3, 3.0) and 800 ps (2.0), slack ≥ 0 | +47.1 ps (func), +527.9 ps (shift) | +30.5 ps (func), +397.4 ps (shift) | +17.8 ps (func), +502.1 ps (shift) | +52.6 ps (func), +519.0 ps (shift) | +29.7 ps (func), +527.4 ps (shift) | sign-off, slack |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +8.5 ps in both modes | +7.1 ps in both modes | +4.6 ps in both modes | +5.2 ps in both modes | +8.7 ps in both modes | sign-off, slack |
+| SRAM read data to first multiplier register | slack ≥ 0 | +519.3 ps (estimate) | +366.1 ps (estimate) | +438.1 ps (estimate) | +506.9 ps (estimate) | +664.6 ps to the row register, +560.6 ps from it to the operand register (estimates) | `make check-targets` on each block |
+| latency, header to first filtered word | ≤ 20 cycles, constant | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | 18 cycles at every window | bench, workload run |
+| throughput | ≤ 33 cycles a histogram | 33.0 (32.2 M/s) | 33.0 (37.9 M/s) | 33.0 (32.2 M/s) | 33.0 (32.2 M/s) | 33.0 (32.2 M/s) | bench, workload run |
+| port budgets (470, 425, 380 ps), BUFx4 driver, 5 fF | as specified | met; port registers within 14.0 ps of the mean clock | met; port registers within 17.9 ps of the mean clock | met; port registers within 30.9 ps of the mean clock | met; port registers within 18.0 ps of the mean clock | met; port registers within 12.8 ps of the mean clock | sign-off, sdc and clocks (s14, gs3, cs4) |
+| static IR drop, bumps on a 45 um grid | ≤ 3% per rail, SRAMs at 3 mW (1.3, 3.0) and 3.53 mW (2.0) | 1.57% VDD (11.0 mV), 1.77% VSS (12.4 mV) | 1.81% (12.7 mV) VDD, 1.86% (13.0 mV) VSS | 1.15% (8.0 mV) VDD, 1.65% (11.6 mV) VSS | 1.08% (7.6 mV) VDD, 1.54% (10.8 mV) VSS | 1.90% (13.3 mV) VDD, 2.13% (14.9 mV) VSS | sign-off, ir |
+| SLVT share | ≤ 32% of cells | 15.53% | 20.04% | 18.71% | 18.84% | 15.11% | `make check-targets` |
+| signal layers / power layers | M1–M7 / M8–M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | M2–M7 / M8 and M9 | sign-off routing, floorplan check |
+| drop-in | 2.0: the 1.3 outline, ports, pins and pin order; 3.0: the 1.3 ports and pin order; 3.1: the 3.0 outline, ports, pins and pin order; 4.0: the 3.1 ports and each edge's pin order | | 0 changes against the 1.3 DEF | 0 changes of ports and pin order against the 1.3 DEF | 0 changes of ports, pins, pin order and outline against the 3.0 DEF | not a drop-in: its own outline and pin positions, with 3.1's ports and each edge's pin order (`make wide-pin-order`) | sign-off, frozen |
+| metal-only fix (1.3) | no cell added, removed, moved or resized | 0 changes; 48 nets routed again (at most 115) | | | | | sign-off, frozen and goals |
+| spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | 539 and 66 tie cells, all idle, worst distance 72.0 um, every row site within 80.0 um | 490 and 60 tie cells in 10 islands, all idle, worst distance 73.6 um, every row site within 73.7 um | spare checks |
+| outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0, 3.1); 272.16 × 181.44 um (4.0) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | 272.16 × 181.44 um (42 steps), 60.92% routed | sign-off, goals and placement |
+| size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | 34,317 placed, and 605 spare and tie cells | 37,528 placed, and 550 spare and tie cells | sign-off, size and placement |
+| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | clean (the same) | sign-off |
+| bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 17 of 20 | sign-off |
+| equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | proved against the derivative's RTL, no unknown left free | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl |
+| scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 8,318 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks` |
+| power on the sustained run | 4.0: at most 45.0 mW | 65.2 mW, leakage 1.27 mW (estimate) | 76.6 mW, leakage 1.30 mW (estimate) | 65.4 mW, leakage 1.31 mW (estimate) | 60.9 mW, leakage 1.29 mW (estimate) | 41.6 mW, leakage 1.16 mW (estimate) | sign-off, power |
+| power on the sensor-rate run (50.7 cycles a histogram) | 3.1: SRAM clock saving ≥ 80% of the counted idle edges' 11.66 mW, total ≥ 10% below 3.0, sustained run not above 3.0; 4.0: at most 40.0 mW | | | 62.3 mW | 50.2 mW (19.3% lower); SRAMs with gates and chains 11.71 mW lower (100.4%) | 36.7 mW (26.9% below 3.1) | `make lp-sensor-power`, `make lp-power-targets`, `make wide-sensor-power`, `make wide-power-targets` |
+| wire length | none | 445,597 um | 445,970 um | 520,220 um | 365,174 um | 522,744 um | sign-off, routing |
 
 ## Releases
 
@@ -100,12 +109,27 @@ line buffer proof, bench patch and SRAM clock assertions, and the hand-off views
 and the proof of the final netlist. After the sign-offs, both derivatives' power on the sensor-rate run met
 the power targets. signoff/pending is empty.
 
-A fifth design is in progress and not released: the wide-memory derivative (level `inanga_hdn_wide`,
-sources in wide/), release 3.1's function with the line buffer in eight 256 x 256 SRAMs in an outline of
-272.16 x 181.44 um. Its RTL is frozen. Its second full pass (run ws2, runs/wide.rst) passes 29 of sign-off's
-checks, with setup +26.7 ps, hold +8.7 ps, a drop of 2.14% and 41.7 mW on the sustained run, and every project
-check; the record check stays open until its release run, so it is not signed off. `make signoff` does not
-build it yet.
+Release 4.0, the wide-memory derivative (level `inanga_hdn_wide`, sources in wide/), is closed and awaits its
+release run. Its RTL is frozen at 0ef276f. Its layout of record, wf6, orders each scan chain by clock leaf,
+which took the hold buffers from 6,540 to 3,587, and its whole sign-off ws3 passes 29 of sign-off's checks with
+setup +29.7 ps, hold +8.7 ps, a drop of 2.13%, 41.6 mW on the sustained run and 36.7 mW on the sensor-rate run,
+and every project check (`make wide-checks`, 17 checks). The record check stays open in signoff/pending until
+the release run, `make signoff SIGNOFF_ARGS=--record`, which builds and signs off all eight levels. The closure
+items, each with its figures, are in runs/release_4_0.rst: the crossings of the SRAM stacks and a regrouped
+accumulate array (tried, not taken), the hold buffers by class and their cause, the flow's drop estimate, power
+at both rates against 3.1 with the break-even factor of the SRAM's access energy, the current in the read
+cycles, the clock and pins, and the worst paths.
+
+Release 4.0 is the wide-memory derivative. Its RTL is the low-power derivative's copy with a new line buffer
+and SRAM wrapper (wide/rtl/) and wide/rtl.patch on the units that change. The line buffer keeps each tap's
+rows in places of the eight 256 x 256 SRAMs, reads all eight SRAMs in five fixed cycles of each packet into row
+registers, and writes the new line in its own cycles, so the SRAMs are enabled in about 15% of cycles instead
+of 84%. The specification (The wide-memory derivative) gives the plan, the schedule table and its check, and
+runs/wide.rst the first synthesis, the outline of 42 steps and the trial layouts. Its flow patch, on top of
+3.1's, places the SRAMs upright in two clusters of two facing stacks, with each cluster's lanes and row
+registers in the channel between its stacks and the delay lines between the clusters, and the south pins in
+three groups under the channels and the middle region. The views name the 256 x 256 SRAM, whose GDS cell is
+empty and whose timing view is typical only (doc/integration.rst).
 
 Release 3.1 is the low-power derivative. Its sources are patches on those of 3.0 in lp/: the RTL patch puts
 a clock gate, enabled by the SRAM's registered chip enable, on each SRAM's clock; the bench patch only adds
@@ -200,9 +224,9 @@ flows with their checks the rest, the wide-memory derivative's about 4 minutes; 
 testbench and assertions take 2 min 39 s when run alone. Before the wide-memory derivative, with the benches one at a time, CI took 18 min 53 s on the release
 3.1 record commit fc3706b (run ci15). The patched design of 1.1 is also that of 1.2.
 
-`make signoff` first checks that the disk has the 80 GB that the seven sign-offs' fault checks need (`make
+`make signoff` first checks that the disk has the 90 GB that the eight sign-offs' fault checks need (`make
 check-space`, shown failing by `make test-check-space`). It then builds the 1.0 routed block from synthesis,
-ECO 1 on it, ECO 2 on that and ECO 3 on that, and the 1.25 GHz grade and both derivatives from
+ECO 1 on it, ECO 2 on that and ECO 3 on that, and the 1.25 GHz grade and the three derivatives from
 synthesis. It then runs the project's own checks of each level: flow, floorplan on the
 placed and the routed block, clock skew and insertion, scan shift, SLVT share and SRAM slack, four-state and
 the views (`eco-checks`, `eco-fourstate`, `eco-views` for 1.1; `eco2-checks` with the spare check, and
@@ -211,23 +235,33 @@ the views (`eco-checks`, `eco-fourstate`, `eco-views` for 1.1; `eco2-checks` wit
 classes, and `grade-views` for 2.0; `compact-checks`, with the spare check, the spare reach from every row
 site, the channel rows against the straps, the pin table, the RTL identity, the room by region and the path
 classes, and `compact-views` for 3.0; `lp-checks`, with the same checks, the SRAM clocks, the line buffer
-proof, the bench patch and the SRAM clock assertions, and `lp-views` for 3.1). Then it runs the seven
-sign-offs one after another (`make eco-signoff`, `make eco2-signoff`, `make eco3-signoff`, `make
-grade-signoff`, `make compact-signoff` and `make lp-signoff` for the later six), and last measures both
-derivatives on the sensor-rate run and checks the power targets (`make lp-sensor-power`, `make
-lp-power-targets`). The checks come first,
+proof, the bench patch and the SRAM clock assertions, and `lp-views` for 3.1; `wide-checks`, with the spare
+checks, channel rows, path classes, SRAM clocks, scan shift with the 256 x 256 SRAM, four-state run, schedule
+check, unit testbench, bench assertions, pin order and stack crossings, and `wide-views` for 4.0). Then it runs
+the eight sign-offs one after another (`make eco-signoff`, `make eco2-signoff`, `make eco3-signoff`, `make
+grade-signoff`, `make compact-signoff`, `make lp-signoff` and `make wide-signoff` for the later seven), and
+last measures the three power-gated or wide derivatives on the sensor-rate run and checks the power targets of
+3.1 and 4.0 (`make lp-sensor-power`, `make lp-power-targets`, `make wide-sensor-power`, `make
+wide-power-targets`). The checks come first,
 since the sign-offs' fault checks patch the sources in place. `make signoff SIGNOFF_ARGS=--record` also
-renews runs/signoff.csv. `make ir-estimate` estimates the static drop on the placed design, and `make
-fourstate` runs the four-state simulation after reset. `make test-check-spares`, `make
+renews runs/signoff.csv. `make ir-estimate` estimates the static drop on the placed design (`make wide-ir-estimate` on
+the derivative's routed block), `make wide-hold-classes` counts the derivative's hold buffers by class, and
+`make fourstate` runs the four-state simulation after reset. `make test-check-spares`, `make
 test-check-spares-eco3`, `make test-eco2-check-flow`, `make test-compact-channels`, `make
 test-compact-spare-reach`, `make test-compact-pins`, `make test-lp-sram-clocks`, `make test-lp-proof`, `make
 test-lp-bench-patch`, `make test-lp-clock-checks`, `make test-lp-power-tables` and `make test-lp-power-targets`
 show the spare checks, the flow check, the channel check, the spare reach, the pin table, the SRAM clock
 check, the line buffer proof, the bench patch check, the SRAM clock assertions, the power tables and the
-power targets failing on bad inputs.
+power targets failing on bad inputs. For the wide-memory derivative `make test-wide-schedule`, `make
+test-wide-unit-bench`, `make test-wide-assertions`, `make test-wide-scan-shift`, `make test-wide-check-clock`,
+`make test-wide-sram-clocks`, `make test-wide-check-targets`, `make test-wide-channels`, `make
+test-wide-outline`, `make test-wide-check-views`, `make test-wide-pin-order`, `make test-wide-crossings`, `make
+test-wide-hold-classes`, `make test-wide-power-targets` and `make test-wide-sram-edges` do the same for its
+checks, counts and power targets.
 
 The project needs the installed `signoff` command, which is its sign-off. The block is signed off only by
-`SIGNOFF PASS` from `signoff run signoff/inanga_hdn_lp.toml` (release 3.1), from
+`SIGNOFF PASS` from `signoff run signoff/inanga_hdn_wide.toml` (release 4.0), from
+`signoff/inanga_hdn_lp.toml` (release 3.1), from
 `signoff/inanga_hdn_compact.toml` (release 3.0), from
 `signoff/inanga_hdn_1g25.toml` (release 2.0), from
 `signoff/inanga_hdn_eco3.toml` (release 1.3) and from the configurations of the databases that 1.3 starts
@@ -248,12 +282,13 @@ synthesis, place-and-route, simulation and equivalence tools and their command l
 | 1g25/ | the 1.25 GHz grade: SDC by mode, design description, RTL and flow patches, pin table and its generator, path-class report, congestion picture, make rules |
 | compact/ | the compact derivative: SDC by mode, design description, RTL and flow patches, base-measurement patch, pin table, spare plan and bump points with their generators, room, channel and spare-reach checks with their bad-input makers, make rules |
 | lp/ | the low-power derivative: SDC by mode, design descriptions, RTL, bench and flow patches, the SRAM clock check and assertions, the line buffer proof's SRAM boxes, the power tables and targets, the congestion map, the measurements of 3.0's causes and of 3.1 against 3.0, make rules |
+| wide/ | the wide-memory derivative: SDC by mode, design description, the new line buffer and SRAM wrapper, RTL, bench and flow patches, its floorplan, pin table and spare plan with their generators, the schedule check, unit testbench and assertions, the SRAM clock, scan shift, pin order, crossing, hold and path-class checks and counts, the power targets, make rules |
 | flow/ | the layout flow, one script per stage, and the view scripts |
 | scripts/ | the project's own checks and their bad-input makers |
 | eco/ | ECO 1: the RTL and bench patches, the patched design's description, the netlist patch and the ECO stage |
 | eco2/ | ECO 2: the spare plan, the spare stage and the make rules of its checks |
 | eco3/ | ECO 3: the RTL and bench patches, the fix's gates, the spare map and its generator, the metal-only stage, its picture and make rules |
-| signoff/ | the sign-off configurations of 1.0, of ECO 1 to 3, of the 1.25 GHz grade and of both derivatives (and of 3.0's layout on the sensor-rate run), locked limits and open items |
+| signoff/ | the sign-off configurations of 1.0, of ECO 1 to 3, of the 1.25 GHz grade and of the three derivatives (and of 3.0's layout on the sensor-rate run), locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the implementation tools |
