@@ -810,6 +810,124 @@ and a cycle model of the schedule run by script, which gave W7 to W10. Both came
        interface gives the derivative's pin positions at the RTL freeze.
      - the floorplan check; the outline table at the RTL freeze
 
+Release 4.0 hand-off reading
+----------------------------
+
+Before the release run of 4.0 the README, the closure records (runs/release_4_0.rst) and the integration notes
+were read as an integration engineer would read a hand-off, against the sign-off report of run ws3, the views
+and the project's check outputs, with 26 figures checked against the reports (all agreed). The findings and
+what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - finding
+     - severity
+     - fix or reason it stays open
+     - covered by
+   * - H1
+     - Every power figure and the saving against 3.1 rest on SRAM views that charge a 256-bit access what they
+       charge a 39-bit one, and the README and the integration notes did not say so; the read-cycle current
+       rests on the same views. The ceilings were set after the first full pass had been measured.
+     - serious
+     - The README, the integration notes and the specification state the views' equal access energy, the break-
+       even factor of about 6.5 and that the ceilings came after the first measurement; the chip must budget
+       power again from the real macro.
+     - ``make wide-power-targets`` (break-even factors); runs/release_4_0.rst, Power at both rates
+   * - H2
+     - The README called DRC clean, while sign-off's drc check ran its deck on 107 of the die's 532 windows and
+       left 47,305 markers in 15 stock rules unjudged.
+     - serious
+     - The README and the integration notes give what the check ran. The window count and the unjudged rules
+       are sign-off's own choice and stay as it reports them.
+     - sign-off drc (ws3 and the release run)
+   * - H3
+     - The README's equivalence cell said proved with no unknown left free, while sign-off's rtl check leaves
+       620 of 27,141 compare points to random cycles and the project's proof holds ``scan_en`` at 0 with the
+       SRAMs as boxes.
+     - moderate
+     - The cell names ``make wide-equivalence`` with its assumptions and the rtl check's limit.
+     - ``make wide-equivalence``; sign-off rtl
+   * - H4
+     - The integration notes did not state that the chip must deliver ``scan_en`` within 190 ps, although it
+       now reaches sixteen clock gates and only the flow times it.
+     - moderate
+     - Stated, with the flow's worst slack of +130.4 ps to SRAM 4's gate.
+     - ``make wide-classes`` (scan inputs)
+   * - H5
+     - No test patterns, coverage or memory self-test, and the row registers capture unknowns from the black-
+       box SRAMs, were not told to the test integrator.
+     - moderate
+     - Stated in the integration notes. Patterns and coverage stay open, since the project runs no ATPG.
+     - open
+   * - H6
+     - The floorplan depends on the macro's LEF (height, pin edge, orientations, the lower SRAMs' 0.024 um
+       offset), which the notes did not say.
+     - moderate
+     - Listed under what an integrator must not assume.
+     - the floorplan check
+   * - H7
+     - CI had not run since the tool layer's SRAM setting, the drop estimate's change and the scan chain order,
+       which the release run rebuilds for all eight levels.
+     - moderate
+     - CI run ci18 on commit 91cd01b, and CI again on the release commit.
+     - ``make ci`` (ci18)
+   * - H8
+     - The views in the build folder name commit bde396e-dirty.
+     - moderate
+     - Stays until the release run, which writes the views again from a clean checkout of the release commit
+       with its manifest.
+     - ``make wide-views`` in the release run
+   * - H9
+     - The notes gave no supply current, leakage or line-gap step for 4.0, and the bump model's dropped VSS row
+       at y = 180 um, the east VSS column's overhang and the south pins' old spacing were unclear.
+     - moderate
+     - Current (59 mA), leakage, the 14 mW step and the bump rule are given; the old spacing is no longer
+       quoted.
+     - sign-off power and ir
+   * - H10
+     - The run record put each SRAM's clock target 60 ps ahead of its row register, where the check takes the
+       earlier of its earliest input register and its row register's mean.
+     - minor
+     - Corrected.
+     - the project's clock check
+   * - H11
+     - The drop estimate's comparison named a clock buffer as ws3's worst VSS point, carried over from ws2; at
+       ws3 it is a logic cell at (21.5, 175.0) um.
+     - minor
+     - Corrected.
+     - sign-off ir
+   * - H12
+     - Stale text: the run record promised a release run section before it existed, the README counted six
+       releases and seven sign-offs, the release table lacked 4.0, and the general notes call signoff/pending
+       empty while it holds the derivative's record row.
+     - minor
+     - Corrected, and the release run's section, the release table row and the empty pending file come with the
+       record commit.
+     - the release run
+   * - H13
+     - The README's source column for scan and equivalence named no 4.0 target, and no kept log shows wf6's 17
+       project checks.
+     - minor
+     - Sources added; the release run's log keeps the checks' summary.
+     - ``make wide-checks``
+   * - H14
+     - The views: the LEF's ``clk`` pin is USE SIGNAL, the Liberty cell's area is the cells' and not the die's,
+       the SDC clock is named ``core`` and writes the SRAM derate twice, and the LEF's obstructions cover every
+       layer over the whole block, the M9 supply pins included.
+     - minor
+     - Stays open: the views are made as for releases 1.0 to 3.1, whose integration notes describe the same
+       abstract, and a change would touch every level.
+     - open
+   * - H15
+     - The specification set release 3.1's SRAM group (50.00 mW) beside its total (60.89 mW), which reads like
+       its sensor-rate total of 50.2 mW.
+     - minor
+     - Reworded.
+     - none needed
+
 Noted without a fault
 ---------------------
 

@@ -138,8 +138,8 @@ until the release run gives its own. For the chip the differences are these:
 * The outline is 272.16 x 181.44 um (49,381 um2, 80% of 3.1's), 42 of the compact derivative's die steps of
   6.48 x 4.32 um, still 1.5:1 with the long side west to east. The core lies 2.16 um inside each edge.
 * Every pin keeps its edge, layer and order. The west and east pins keep 3.1's tracks and spacing and are
-  centred on their edges. At their old spacing of 6.65 um the south pins would span about 120 um and fall
-  under the SRAM stacks, so they lie in three groups at 0.96 um, under the first cluster's channel, between
+  centred on their edges. At 3.1's positions the south pins would span about 120 um and fall under the SRAM
+  stacks, so they lie in three groups at 0.96 um, under the first cluster's channel, between
   the clusters and under the second cluster's channel (interface document, Outline and pin positions):
 
   ========================= ============================================ ==============================
@@ -159,21 +159,30 @@ until the release run gives its own. For the chip the differences are these:
   over the core's height. Sign-off keeps the chip's 45 um bump grid over the block's origin, VDD at
   (22.5 + 45 i, 22.5 + 45 j) um and VSS at (45 + 45 i, 45 + 45 j) um, with each 16 um pad landing on the
   straps of its net beneath it. Over this outline that gives 6 columns of VDD bumps in 4 rows (36 source
-  points) and 6 columns of VSS bumps in 3 rows (24 points), since a fourth VSS row at y = 180 um lies beyond
-  the straps' ends. No VSS bump lies west of x = 45 um, so the floorplan keeps the delay lines out of the
+  points) and 6 columns of VSS bumps in 3 rows (24 points). The model leaves out a bump whose centre lies
+  beyond the straps' ends (y = 179.28 um), so the fourth VSS row at y = 180 um is not counted, although its
+  pad would overlap the straps' last 7.3 um; a chip that lands those bumps gets a lower drop. The last VSS
+  column, at x = 270 um, feeds the strap at 264.16 um and its pad overhangs the east edge by 5.8 um. No VSS bump lies west of x = 45 um, so the floorplan keeps the delay lines out of the
   strip west of the first cluster. The static drop is 1.90% on VDD (13.3 mV) and 2.13% on VSS (14.9 mV) in
   run ws3, with each SRAM at 3 mW beyond its view, against the 3% that the block may take. A chip that places
   the block off this grid must run the drop again.
 * The clock. Sign-off puts the mean clock arrival at the registers at 320.5 ps at SS and 191.6 ps at FF
   (run ws3; 3.1: 348.9 ps at SS), the skew at 29.9 ps (3.1: 43.0 ps) and the port registers within 12.8 ps
   of the mean (3.1: 18.0 ps). A chip that balances its clock to the block's mean arrival must take these
-  figures. ``scan_en`` is timed by the block's flow against 190 ps from the clock, as before, and now reaches
-  the eight SRAM clock gates and the eight row registers' gates.
+  figures. ``scan_en`` reaches the eight SRAM clock gates and the eight row registers' gates besides the
+  scan flip-flops. Both SDC files hold it constant and the Liberty models have no arc from it, so only the
+  block's flow times it, against 190 ps from the clock as before (worst slack +130.4 ps at SS, to SRAM 4's
+  gate, wf6). The chip must deliver ``scan_en`` within 190 ps of the clock edge.
 * Timing in run ws3: setup +29.7 ps at SS in the functional mode and +527.4 ps in shift, hold +8.7 ps at FF.
-* Power. On the sustained run the block draws 41.6 mW (run ws3), and on the sensor-rate run 36.7 mW
-  (sign-off's power check alone on wf6), against 60.9 and 50.2 mW for release 3.1 and the specification's
-  ceilings of 45.0 and 40.0 mW. Both include the specification's 3 mW for each SRAM, 24 mW in all, as a
-  steady draw.
+* Power. On the sustained run the block draws 41.6 mW (run ws3), 59 mA in each supply net at 0.7 V, with
+  1.16 mW of leakage, and on the sensor-rate run 36.7 mW (sign-off's power check alone on wf6), against 60.9
+  and 50.2 mW for release 3.1 and the specification's ceilings of 45.0 and 40.0 mW. Both include the
+  specification's 3 mW for each SRAM, 24 mW in all, as a steady draw. Between a streaming line and the
+  readout's line gap the block's power steps by about 14.0 mW (3.1: about 30.6 mW). Both SRAM views charge
+  an access 2.69 pJ whatever the word width, so a 256-bit access costs what a 39-bit one does in these
+  figures. The saving against 3.1 vanishes if a real 256 x 256 access costs 6.5 times a 2048 x 39 access
+  (the words are 6.56 times wider), so the chip's power budget must be set again from the real macro's
+  data.
 * The SRAMs stand upright in two clusters of four. Each cluster is two stacks of two that face each other
   across a channel, where the cluster's four lanes sit beside the read data pins. The west stack of each
   cluster is mirrored so that its pins face east, and the lower SRAM of each stack is mirrored north to south.
@@ -193,8 +202,11 @@ until the release run gives its own. For the chip the differences are these:
   ================================= ======= ====================== ===================== ===========
 
 * Scan. Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` through 8,318 flip-flops, 1,039 in chains 0
-  and 4 and 1,040 in each of the others, so scan patterns must be generated again from the derivative's
-  chain table. No chain's output is the complement of its input, although 4,158 flops hold the complement of
+  and 4 and 1,040 in each of the others, ordered by clock leaf within each chain, so scan patterns must be
+  generated again from the derivative's chain table. No test patterns or fault coverage were generated for
+  the block, and it has no memory self-test. The SRAMs are black boxes to scan, so the 2,016 row register
+  flip-flops that take their read data capture unknowns in a capture cycle, and a stuck-open SRAM clock
+  gate is not seen by scan test (the bench's assertions catch one in simulation). No chain's output is the complement of its input, although 4,158 flops hold the complement of
   their bit (the table marks each). ``scan_en`` opens the SRAM gates, so the SRAMs are clocked in every shift
   cycle with whatever the chains hold and lose their contents, and the block must be reset after scan test,
   as for 3.1.
@@ -212,13 +224,19 @@ An integrator must not assume more than the views carry:
   a 10% derate, so every figure of a path through an SRAM is an estimate.
 * The SRAM's layout. The kit has none for this macro either, so the chip's GDS must bring its own SRAM layout
   under the name ``fakeram7_256x256``, within the LEF's 33.25 x 84 um.
+* Another SRAM in its place. The floorplan rests on this macro's LEF: its 84 um height sets the 42-step
+  outline, its pin edge sets the facing stacks, the stacks use the S, FN and FS orientations, and the lower
+  SRAMs stand 0.024 um above the row grid so that their pins meet the routing tracks. A real macro with
+  other pins, size or allowed orientations needs a new floorplan and perhaps a new outline.
 * LVS with devices. Sign-off traces the GDS's metal and vias to the cells' pins and takes the SRAMs as black
   boxes with their LEF pins.
 * The drop beyond its static value. Only the static drop at the sustained run's power was checked. Up to eight
   SRAMs read in the same cycle, five times in each packet (cycles 8, 14, 21, 28 and 35, specification, The
   wide-memory derivative), so the views put about 23 mW (33 mA) of SRAM current in each read cycle against a
-  mean of 4.1 mW over the packet (runs/release_4_0.rst). No dynamic drop or electromigration analysis was
-  run.
+  mean of 4.1 mW over the packet (runs/release_4_0.rst). A real macro whose access energy grows with its
+  width would make these pulses larger. No dynamic drop or electromigration analysis was run.
+* DRC beyond what sign-off ran. Sign-off's drc check passes with no violation, but its deck ran on 107 of the
+  die's 532 windows, and it leaves 47,305 markers in 15 rules that stock blocks also break unjudged (run ws3).
 * Sign-off. Run ws3 passes 29 of sign-off's checks, and the record check stays open until the release run,
   so the derivative is not signed off before that run.
 

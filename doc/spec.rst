@@ -1344,8 +1344,8 @@ At full rate each SRAM reads its tap's five rows in a packet, the written SRAM w
 add two to four, about 5.9 enabled cycles in 33 for each SRAM (18%, against 84% in the low-power derivative).
 The estimate is about 42 mW on the sustained run against the low-power derivative's 60.9 mW. Sign-off's power
 check on the first full pass (run ws1) read 41.57 mW, of which 28.63 mW are the SRAM views with the 24 mW
-allowance, against 60.89 and 50.00 mW for release 3.1. Both rest on the SRAM view, which is typical-only, so
-they are estimates.
+allowance; release 3.1 drew 60.89 mW in all, of which 50.00 mW were its SRAM views with its 27 mW allowance.
+Both rest on the SRAM view, which is typical-only, so they are estimates.
 
 Layout
 ~~~~~~
@@ -1382,9 +1382,10 @@ groups at a spacing of 0.96 um: ``scan_in[0]`` to ``scan_in[5]``, ``scan_en`` an
 Power
 ~~~~~
 
-The derivative's power targets are two ceilings on the block's total from sign-off's power check, on the same
-two runs as release 3.1: the sustained run of the whole sign-off, and the power check alone with the bench
-paced at the sensor's rate (``+sensor_rate``).
+The derivative's power targets are two ceilings on the block's total from sign-off's power check, set after the
+first full pass had measured 41.57 mW on the sustained run, on the same two runs as release 3.1: the sustained
+run of the whole sign-off, and the power check alone with the bench paced at the sensor's rate
+(``+sensor_rate``).
 
 ================  ========  ===================
 run               ceiling   release 3.1

@@ -8,7 +8,7 @@ the level's limits as a goal on the die area (49,380.2 to 49,381.2 um2), and ``s
 passed on it before the first commit of the closure.
 
 This record gives the closure items with their figures, measured on layout wf5 (the layout of record in
-runs/wide.rst) and its sign-off ws2 unless a run is named, and then the release run.
+runs/wide.rst) and its sign-off ws2 unless a run is named.
 
 .. image:: pictures/wf6_wide_routed.png
 
@@ -165,8 +165,8 @@ VSS                1.07% (7.49 mV)     2.13% (14.9 mV)
 =================  ==================  ==================
 
 The estimate reads about half of sign-off's drop on this level. It shares the logic's power out by cell area,
-and here the current is not spread that way: sign-off's worst points are a clock buffer at the top of the
-west strip and the middle region that holds the delay lines, where clock buffers and busy registers draw well
+and here the current is not spread that way: sign-off's worst points are a logic cell at the top of the west
+strip (VSS, 21.5, 175.0 um) and a clock buffer in the middle region that holds the delay lines (VDD), where clock buffers and busy registers draw well
 above their area's share. On release 1.0's block the same method came within 10% of sign-off. It stays an
 estimate for comparing floorplans, and sign-off's ir check is the figure of record.
 
@@ -174,7 +174,9 @@ Power at both rates
 -------------------
 
 The specification (The wide-memory derivative, Power) now states the derivative's power targets: at most
-45.0 mW on the sustained run and 40.0 mW on the sensor-rate run. ``make wide-sensor-power`` runs sign-off's
+45.0 mW on the sustained run and 40.0 mW on the sensor-rate run. They were set after the first full passes
+had measured 41.6 mW on the sustained run (runs/wide.rst), so they hold the closed layout to what it draws
+rather than bound the design beforehand. ``make wide-sensor-power`` runs sign-off's
 power check alone on the layout with the bench paced at the sensor's rate, and ``make wide-power-targets``
 tables both runs beside release 3.1's and checks the ceilings (``make test-wide-power-targets`` shows it
 failing with the two levels' folders swapped, 60.89 mW over 45.0 and 50.24 mW over 40.0). The figures below
@@ -256,7 +258,8 @@ check puts the skew at 29.9 ps and the port registers within 12.8 ps of the mean
 43.0 and 18.0 ps; ws2: 34.0 and 17.8 ps), both below 3.1's. The project's clock check on the routed block
 (``make wide-checks``) reads insertion delays of 323.1 to 357.3 ps over the 8,319 registers, a skew of
 34.2 ps, every port register within 14.9 ps of the mean, and each SRAM's clock pin within 14.2 ps of its
-target of 60 ps ahead of its row register, against a limit of 30 ps:
+target, against a limit of 30 ps. The target is 60 ps ahead of the earlier of the SRAM's earliest input
+register and its row register's mean:
 
 =====  ===========  ===========  ============  ===================
 SRAM   clock pin    target       off by        row register after

@@ -2,19 +2,19 @@
 
 Inanga-HDN is the histogram denoising block of a SPAD time-of-flight depth processor. It replaces every
 pixel's 96-bin histogram by a weighted sum of its 3 x 3 neighborhood and its own filtered histogram from the
-previous frame, with weights that keep depth edges sharp, then finds the two strongest peaks and sends a
-depth in millimetres with every pixel, or a no-return code where the strongest peak is below a configured
-minimum height. It is written in SystemVerilog and closed flat on ASAP7, as five designs of the same function
-and ports. Four hold nine 2048 x 39 SRAMs: 1.0625 GHz (release 1.3), 1.25 GHz in the same outline and pins
+previous frame, with weights that keep depth edges sharp, then finds the two strongest peaks and sends a depth
+in millimetres with every pixel, or a no-return code where the strongest peak is below a configured minimum
+height. It is written in SystemVerilog and closed flat on ASAP7, as five designs of the same function and
+ports. Four hold nine 2048 x 39 SRAMs: 1.0625 GHz (release 1.3), 1.25 GHz in the same outline and pins
 (release 2.0), 1.0625 GHz in an outline of 78.6% of the area, with the pins on the same edges in the same
-order (the compact derivative, release 3.0), and that block with each SRAM's clock gated by its chip enable,
-a drop-in for 3.0 that draws 19% less at the sensor's rate (the low-power derivative, release 3.1). The fifth
+order (the compact derivative, release 3.0), and that block with each SRAM's clock gated by its chip enable, a
+drop-in for 3.0 that draws 19% less at the sensor's rate (the low-power derivative, release 3.1). The fifth
 holds the line buffer in eight 256 x 256 SRAMs, in an outline of 80% of 3.1's area with the pins in 3.1's
-order on each edge, and draws 32% less than 3.1 on the sustained run and 27% less at the sensor's rate
-(the wide-memory derivative, release 4.0). Each is
-delivered as a routed block with GDS, LEF, Liberty, scan netlist, SPEF, SDC and a list of its spare cells
-(`make eco3-views`, `make grade-views`, `make compact-views`, `make lp-views` and `make wide-views`,
-doc/integration.rst).
+order on each edge, and draws 32% less than 3.1 on the sustained run and 27% less at the sensor's rate by the
+SRAM views, which charge an access the same energy whatever the word width (the wide-memory derivative,
+release 4.0). Each is delivered as a routed block with GDS, LEF, Liberty, scan netlist, SPEF, SDC and a list
+of its spare cells (`make eco3-views`, `make grade-views`, `make compact-views`, `make lp-views` and `make
+wide-views`, doc/integration.rst).
 
 ![routed block of release 3.1, supply wires and fill hidden](runs/pictures/s17_lp_routed.png)
 
@@ -66,10 +66,10 @@ that s15 rebuilt bit for bit). The project's clock check on the routed block rea
 | spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | 539 and 66 tie cells, all idle, worst distance 72.0 um, every row site within 80.0 um | 490 and 60 tie cells in 10 islands, all idle, worst distance 73.6 um, every row site within 73.7 um | spare checks |
 | outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0, 3.1); 272.16 × 181.44 um (4.0) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | 272.16 × 181.44 um (42 steps), 60.92% routed | sign-off, goals and placement |
 | size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | 34,317 placed, and 605 spare and tie cells | 37,528 placed, and 550 spare and tie cells | sign-off, size and placement |
-| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | clean (the same) | sign-off |
+| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | routing and DRC clean, the deck on 107 of 532 windows with 47,305 stock markers unjudged (ws3); LVS with the SRAMs as black boxes | sign-off |
 | bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 17 of 20 | sign-off |
-| equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | proved against the derivative's RTL, no unknown left free | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl |
-| scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 8,318 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks` |
+| equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | proved against the derivative's RTL with `scan_en` at 0 and the SRAMs as boxes (`make wide-equivalence`); sign-off's rtl check leaves 620 of 27,141 compare points to random simulation | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl, `make wide-equivalence` |
+| scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 8,318 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks`, `make wide-checks` |
 | power on the sustained run | 4.0: at most 45.0 mW | 65.2 mW, leakage 1.27 mW (estimate) | 76.6 mW, leakage 1.30 mW (estimate) | 65.4 mW, leakage 1.31 mW (estimate) | 60.9 mW, leakage 1.29 mW (estimate) | 41.6 mW, leakage 1.16 mW (estimate) | sign-off, power |
 | power on the sensor-rate run (50.7 cycles a histogram) | 3.1: SRAM clock saving ≥ 80% of the counted idle edges' 11.66 mW, total ≥ 10% below 3.0, sustained run not above 3.0; 4.0: at most 40.0 mW | | | 62.3 mW | 50.2 mW (19.3% lower); SRAMs with gates and chains 11.71 mW lower (100.4%) | 36.7 mW (26.9% below 3.1) | `make lp-sensor-power`, `make lp-power-targets`, `make wide-sensor-power`, `make wide-power-targets` |
 | wire length | none | 445,597 um | 445,970 um | 520,220 um | 365,174 um | 522,744 um | sign-off, routing |
@@ -179,7 +179,7 @@ under build/eco1, and eco/layout.tcl adds the new registers and their logic to t
 every 1.0 cell in place. Its design review, verification and runs are in doc/design_review.rst and
 runs/eco1.rst.
 
-All six releases are built from the same checkout. `make finish` builds the 1.0 routed block in build/flow
+All eight releases are built from the same checkout. `make finish` builds the 1.0 routed block in build/flow
 and `make views` its views; `make eco` makes ECO 1 on it in build/eco1 and `make eco-views` the 1.1 views;
 `make eco2` makes ECO 2 on that in build/eco2 and `make eco2-views` the 1.2 views; `make eco3` makes ECO 3 on
 that in build/eco3 and `make eco3-views` the 1.3 views. `make grade-finish` builds the 1.25 GHz grade from
@@ -187,11 +187,13 @@ synthesis in build/1g25 and `make grade-views` its views. `make compact-finish` 
 from synthesis in build/compact and `make compact-views` its views; `make compact-base` repeats its base
 measurement in build/compact_base. `signoff run` with signoff/inanga_hdn.toml,
 `signoff/inanga_hdn_eco1.toml`, `signoff/inanga_hdn_eco2.toml`, `signoff/inanga_hdn_eco3.toml`,
-`signoff/inanga_hdn_1g25.toml`, `signoff/inanga_hdn_compact.toml` and `signoff/inanga_hdn_lp.toml` signs
-off the seven, and `make signoff` runs them all. `make lp-finish` builds the low-power derivative from
-synthesis in build/lp and `make lp-views` its views; `make lp-sensor-power` measures 3.0 and 3.1 on the
-sensor-rate run (with `signoff/inanga_hdn_compact_sensor.toml` for 3.0's layout), and `make lp-compare`
-measures 3.1 against 3.0.
+`signoff/inanga_hdn_1g25.toml`, `signoff/inanga_hdn_compact.toml`, `signoff/inanga_hdn_lp.toml` and
+`signoff/inanga_hdn_wide.toml` sign off the eight, and `make signoff` runs them all. `make lp-finish` builds
+the low-power derivative from synthesis in build/lp and `make lp-views` its views; `make lp-sensor-power`
+measures 3.0 and 3.1 on the sensor-rate run (with `signoff/inanga_hdn_compact_sensor.toml` for 3.0's
+layout), and `make lp-compare` measures 3.1 against 3.0. `make wide-finish` builds the wide-memory derivative
+from synthesis in build/wide and `make wide-views` its views; `make wide-sensor-power` measures 4.0 on the
+sensor-rate run.
 
 The mutant draw leaves one survivor on the patched RTL of 1.1, of 1.3 and of the grade, which the bars allow:
 `last_delay_q` without its reset, the survivor of 1.0 too. It is proved to change no output from reset on
