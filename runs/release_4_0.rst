@@ -7,6 +7,12 @@ budgets, with the line buffer in eight 256 x 256 SRAMs, in an outline of 42 grid
 the level's limits as a goal on the die area (49,380.2 to 49,381.2 um2), and ``signoff run --only lock``
 passed on it before the first commit of the closure.
 
+The level's record row left signoff/pending at the release commit. A run of ``signoff run
+signoff/inanga_hdn_wide.toml --only placement,record --record`` on wf6 failed its record check with ``nothing
+fails under the pending row inanga_hdn_wide:record: remove the row``, so a recorded release run under that row
+would have failed. The rows that this trial wrote to runs/signoff.csv were taken out again, and the release run
+writes the level's own.
+
 This record gives the closure items with their figures, measured on layout wf5 (the layout of record in
 runs/wide.rst) and its sign-off ws2 unless a run is named.
 

@@ -113,8 +113,10 @@ Release 4.0, the wide-memory derivative (level `inanga_hdn_wide`, sources in wid
 release run. Its RTL is frozen at 0ef276f. Its layout of record, wf6, orders each scan chain by clock leaf,
 which took the hold buffers from 6,540 to 3,587, and its whole sign-off ws3 passes 29 of sign-off's checks with
 setup +29.7 ps, hold +8.7 ps, a drop of 2.13%, 41.6 mW on the sustained run and 36.7 mW on the sensor-rate run,
-and every project check (`make wide-checks`, 17 checks). The record check stays open in signoff/pending until
-the release run, `make signoff SIGNOFF_ARGS=--record`, which builds and signs off all eight levels. The closure
+and every project check (`make wide-checks`, 17 checks). Its record check has no row to compare with until the
+release run, `make signoff SIGNOFF_ARGS=--record`, which builds and signs off all eight levels and writes the
+level's row. signoff/pending is empty from the release commit on, since the sign-off command fails a recorded
+run that has a pending row under which nothing fails. The closure
 items, each with its figures, are in runs/release_4_0.rst: the crossings of the SRAM stacks and a regrouped
 accumulate array (tried, not taken), the hold buffers by class and their cause, the flow's drop estimate, power
 at both rates against 3.1 with the break-even factor of the SRAM's access energy, the current in the read
@@ -217,14 +219,16 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on the three derivatives' designs, two
 levels at a time, with the low-power derivative's line buffer proof, bench patch check and SRAM clock
 assertions, and the wide-memory derivative's schedule check, unit testbench and bench assertions. For 1.0, the
-grade and the derivatives it then runs the flow through placement with its constraint, macro and supply
-checks, the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad
-inputs) and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply
-straps. In a clean clone it took 20 min 53 s on commit 3df746f (run ci17) and 23 min 37 s on commit 6b91500
-(run ci16), each alone. By the log's timestamps of ci16 the seven benches took about 6 minutes and the five
-flows with their checks the rest, the wide-memory derivative's about 4 minutes; its bench, schedule check, unit
-testbench and assertions take 2 min 39 s when run alone. Before the wide-memory derivative, with the benches one at a time, CI took 18 min 53 s on the release
-3.1 record commit fc3706b (run ci15). The patched design of 1.1 is also that of 1.2.
+grade and the derivatives it then runs the flow through placement with its constraint, macro and supply checks,
+the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs)
+and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
+clean clone it took 23 min 22 s on commit 91cd01b (run ci18), with the tool layer's SRAM setting, every level
+placed at the figure of ci17; it took 20 min 53 s on commit 3df746f (run ci17) and 23 min 37 s on commit
+6b91500 (run ci16), each alone. By the log's timestamps of ci16 the seven benches took about 6 minutes and the
+five flows with their checks the rest, the wide-memory derivative's about 4 minutes; its bench, schedule check,
+unit testbench and assertions take 2 min 39 s when run alone. Before the wide-memory derivative, with the
+benches one at a time, CI took 18 min 53 s on the release 3.1 record commit fc3706b (run ci15). The patched
+design of 1.1 is also that of 1.2.
 
 `make signoff` first checks that the disk has the 90 GB that the eight sign-offs' fault checks need (`make
 check-space`, shown failing by `make test-check-space`). It then builds the 1.0 routed block from synthesis,
