@@ -872,7 +872,8 @@ what was done:
      - CI had not run since the tool layer's SRAM setting, the drop estimate's change and the scan chain order,
        which the release run rebuilds for all eight levels.
      - moderate
-     - CI run ci18 on commit 91cd01b, and CI again on the release commit.
+     - CI run ci18 passed on commit 91cd01b; the release commit changed only documents and the pending
+       file after it.
      - ``make ci`` (ci18)
    * - H8
      - The views in the build folder name commit bde396e-dirty.

@@ -132,8 +132,8 @@ Release 4.0 is the function of release 3.1, cycle for cycle, with the line buffe
 ``fakeram7_256x256`` SRAMs (256 words of 256 bits, 33.25 x 84 um) instead of nine ``fakeram7_2048x39``.
 It keeps 3.1's ports, clock, modes, SDC files, port budgets, drivers and loads, and its SRAM clocks gated by
 their chip enables. It is not a drop-in for 3.1, because the outline, the pins' positions and the bump points
-are its own. The figures below come from run ws3, the whole sign-off of layout wf6 (runs/release_4_0.rst),
-until the release run gives its own. For the chip the differences are these:
+are its own. The figures below come from the release run s18, whose layout of the derivative is bit for bit
+wf6 (runs/release_4_0.rst). For the chip the differences are these:
 
 * The outline is 272.16 x 181.44 um (49,381 um2, 80% of 3.1's), 42 of the compact derivative's die steps of
   6.48 x 4.32 um, still 1.5:1 with the long side west to east. The core lies 2.16 um inside each edge.
@@ -164,18 +164,18 @@ until the release run gives its own. For the chip the differences are these:
   pad would overlap the straps' last 7.3 um; a chip that lands those bumps gets a lower drop. The last VSS
   column, at x = 270 um, feeds the strap at 264.16 um and its pad overhangs the east edge by 5.8 um. No VSS bump lies west of x = 45 um, so the floorplan keeps the delay lines out of the
   strip west of the first cluster. The static drop is 1.90% on VDD (13.3 mV) and 2.13% on VSS (14.9 mV) in
-  run ws3, with each SRAM at 3 mW beyond its view, against the 3% that the block may take. A chip that places
+  run s18, with each SRAM at 3 mW beyond its view, against the 3% that the block may take. A chip that places
   the block off this grid must run the drop again.
 * The clock. Sign-off puts the mean clock arrival at the registers at 320.5 ps at SS and 191.6 ps at FF
-  (run ws3; 3.1: 348.9 ps at SS), the skew at 29.9 ps (3.1: 43.0 ps) and the port registers within 12.8 ps
+  (run s18; 3.1: 348.9 ps at SS), the skew at 29.9 ps (3.1: 43.0 ps) and the port registers within 12.8 ps
   of the mean (3.1: 18.0 ps). A chip that balances its clock to the block's mean arrival must take these
   figures. ``scan_en`` reaches the eight SRAM clock gates and the eight row registers' gates besides the
   scan flip-flops. Both SDC files hold it constant and the Liberty models have no arc from it, so only the
   block's flow times it, against 190 ps from the clock as before (worst slack +130.4 ps at SS, to SRAM 4's
-  gate, wf6). The chip must deliver ``scan_en`` within 190 ps of the clock edge.
-* Timing in run ws3: setup +29.7 ps at SS in the functional mode and +527.4 ps in shift, hold +8.7 ps at FF.
-* Power. On the sustained run the block draws 41.6 mW (run ws3), 59 mA in each supply net at 0.7 V, with
-  1.16 mW of leakage, and on the sensor-rate run 36.7 mW (sign-off's power check alone on wf6), against 60.9
+  gate). The chip must deliver ``scan_en`` within 190 ps of the clock edge.
+* Timing in run s18: setup +29.7 ps at SS in the functional mode and +527.4 ps in shift, hold +8.7 ps at FF.
+* Power. On the sustained run the block draws 41.6 mW (run s18), 59 mA in each supply net at 0.7 V, with
+  1.16 mW of leakage, and on the sensor-rate run 36.7 mW (sign-off's power check alone, run s18), against 60.9
   and 50.2 mW for release 3.1 and the specification's ceilings of 45.0 and 40.0 mW. Both include the
   specification's 3 mW for each SRAM, 24 mW in all, as a steady draw. Between a streaming line and the
   readout's line gap the block's power steps by about 14.0 mW (3.1: about 30.6 mW). Both SRAM views charge
@@ -236,9 +236,7 @@ An integrator must not assume more than the views carry:
   mean of 4.1 mW over the packet (runs/release_4_0.rst). A real macro whose access energy grows with its
   width would make these pulses larger. No dynamic drop or electromigration analysis was run.
 * DRC beyond what sign-off ran. Sign-off's drc check passes with no violation, but its deck ran on 107 of the
-  die's 532 windows, and it leaves 47,305 markers in 15 rules that stock blocks also break unjudged (run ws3).
-* Sign-off. Run ws3 passes 29 of sign-off's checks, and the record check stays open until the release run,
-  so the derivative is not signed off before that run.
+  die's 532 windows, and it leaves 47,305 markers in 15 rules that stock blocks also break unjudged (run s18).
 
 The derivative's sources are in ``wide/``. Its RTL is the low-power derivative's copy with the new units of
 ``wide/rtl/`` in place of the line buffer and its SRAM wrapper and ``wide/rtl.patch`` on the units that

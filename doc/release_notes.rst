@@ -13,8 +13,72 @@ release grade and change                   built from record                    
 1.3     ECO 3, second peak in metal only   9693faf    f8caed6                   s14
 2.0     1.25 GHz grade of 1.3              377fc9d    2e12521                   s15, s15b
 3.0     compact derivative of 1.3          6f56a31    0df0f8e                   s16
-3.1     3.0 with its SRAM clocks gated     e9d09c1    the commit of these notes s17
+3.1     3.0 with its SRAM clocks gated     e9d09c1    fc3706b                   s17
+4.0     wide-memory derivative of 3.1      c902cb8    the commit of these notes s18
 ======= ================================== ========== ========================= ==========
+
+Version 4.0
+-----------
+
+Built and signed off from commit c902cb8 (run s18: ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout,
+which checks the free space first, rebuilds 1.0 to 3.1, builds the wide-memory derivative from synthesis, runs
+the project's checks and views of all eight levels, signs off all eight in one run, and then measures
+releases 3.0, 3.1 and 4.0 on the sensor-rate run and checks the power targets of 3.1 and 4.0). The commits
+after c902cb8 add run records and documents, and change nothing that the release builds.
+
+Inanga-HDN 4.0 is the wide-memory derivative: release 3.1's function, cycle for cycle, with its ports, clock,
+budgets and SRAM clock gating, and the line buffer in eight 256 x 256 SRAMs in place of nine 2048 x 39. The
+line buffer reads all eight SRAMs in five fixed cycles of each packet into row registers and writes the new
+line in cycles of its own, so each SRAM is enabled in about 15% of cycles instead of 84%. The block has an
+outline of its own, 80% of 3.1's area, with 3.1's ports and each edge's pin order, so it is not a drop-in
+for 3.1.
+
+======================================== ============================================
+figure                                   value
+======================================== ============================================
+sign-off                                 SIGNOFF PASS, 29 checks passed, 5 not applicable
+outline                                  272.16 x 181.44 um (49,381 um2), 42 steps
+setup at SS, func / shift                +29.7 ps / +527.4 ps (3.1: +52.6 / +519.0 ps)
+hold at FF, both modes                   +8.7 ps (3.1: +5.2 ps)
+clock skew, port registers from the mean 29.9 ps, 12.8 ps (3.1: 43.0 ps, 18.0 ps)
+static drop, VDD / VSS                   1.90% / 2.13% (3.1: 1.08% / 1.54%)
+SRAM read data to row register, row      +664.6 ps, +560.6 ps (estimates)
+register to lane operand
+latency and interval                     18 cycles, 33 cycles a histogram
+cells, synthesized / placed              29,946 / 37,528, and 550 spare and tie cells (none in use)
+                                         (3.1: 25,379 / 34,317 and 605)
+hold buffers                             3,587 (3.1: 6,279; wf5 before closure: 6,540)
+utilization, routed                      60.92%
+SLVT share                               15.11% (3.1: 18.84%)
+power on the sustained run               41.6 mW (3.1: 60.9 mW), leakage 1.16 mW; ceiling 45.0 mW
+power on the sensor-rate run             36.7 mW (3.1: 50.2 mW); ceiling 40.0 mW
+wire length                              522,744 um (3.1: 365,174 um)
+scan chains                              two of 1,039 flops and six of 1,040, new order
+======================================== ============================================
+
+Both SRAM views charge an access the same energy whatever the word width, so the SRAMs' share of the saving is
+the views'. The saving against 3.1 vanishes when a 256 x 256 access costs 6.55 times a 2048 x 39 access on the
+sustained run (6.95 times at the sensor's rate).
+
+Changes for integration (doc/integration.rst, The wide-memory derivative): the SRAM type and count, the
+outline, the pins' positions with the south pins in three groups at 0.96 um, the bump points over the smaller
+die, the power at both rates, the SRAM current in pulses at the read cycles, the new netlist, SPEF, DEF, timing
+views and GDS, and a new scan chain order of 8,318 flops, so scan patterns must be generated again.
+
+Open items of 4.0:
+
+* The SRAMs' current comes in pulses of about 23 mW (33 mA) in five cycles of every 33 at full rate, against
+  a mean of 4.1 mW. No dynamic drop analysis was run.
+* The saving rests on the views' access energy, which does not grow with the word width.
+* A stuck-open SRAM clock gate is not seen by scan test, now eight gates; the bench's assertions catch one in
+  simulation. The gates' test enable is timed only by the flow.
+* The accumulate array's groups mix the clusters, and 480 lane product bits cross an SRAM stack.
+* The weight unit's dividers set setup, with their capture branch about 44 ps ahead of the launch branch.
+* The flow's drop estimate reads about half of sign-off's drop on this level.
+* Control mutants 99 and 108 survive: they drop the resets of registers whose input is zero throughout
+  reset, so no test can see them.
+* Carried from 3.1: the SRAM's typical-only timing view, its empty GDS, LVS with the SRAMs as black boxes, no
+  antenna rules, static drop only, and the bump grid on the block's origin.
 
 Version 3.1
 -----------

@@ -330,3 +330,95 @@ What stays open
   schedule check model; and the control mutants 99 and 108, which drop the resets of registers whose input is
   zero throughout reset, so no test can see them (mutant 91, which leaves row 4's spare slots uncleared, is
   seen only by the bench's assertions).
+
+Release run
+-----------
+
+Run s18 built release 4.0 from a clean checkout of commit c902cb8 with the one command that checks the free
+space, rebuilds 1.0 to 3.1, builds the wide-memory derivative from synthesis, runs the project's checks and
+views of all eight levels, signs off all eight one after another, and last measures releases 3.0, 3.1 and 4.0
+on the sensor-rate run and checks the power targets of 3.1 and 4.0::
+
+    make signoff SIGNOFF_ARGS=--record
+
+It ran at 8 threads with an empty build folder, alone on the machine, and took 230 min 16 s (16:54 to 20:47). Its first step found
+105 GB free against the 90 GB it asks for::
+
+    check-space: 105 GB free under build/flow, at least 90 GB needed
+
+Building the eight databases and running the checks and views of the eight levels took 55 minutes (16:54 to
+17:49). The eight summary lines::
+
+    SIGNOFF PASS inanga_hdn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The eight sign-offs took 20.6, 23.0, 19.8, 22.6, 21.6, 19.1, 18.6 and 17.6 minutes, one after another (17:49 to
+20:33, from the times of their reports), and the three sensor-rate power checks with both power targets 13.6 minutes. The build folder held 38 GB at
+the end (3.3 GB of it the derivative's whole sign-off and 1.3 GB its flow, checks and views), so the 90 GB that
+the disk check asks holds it twice with 14 GB to spare.
+
+The derivative's final DEF and netlist are bit for bit those of wf6, and every figure of its sign-off equals
+that of ws3. Release 3.1's DEF is bit for bit the one that this work rebuilt for its power comparison.
+
+The project's checks of the derivative in s18, and its views (read back, ``EQUIVALENT``, a manifest that
+names c902cb8 for every file)::
+
+    WIDE CHECKS PASS: 17 checks
+
+Power on the sensor-rate run, from sign-off's power check alone, on releases 3.0, 3.1 and 4.0 (``make
+lp-sensor-power``, ``make wide-sensor-power``), and the power targets of 3.1 and 4.0 (``make lp-power-targets``,
+``make wide-power-targets``)::
+
+    figures: power_mw=62.29        (release 3.0, power check alone, +sensor_rate)
+    figures: power_mw=50.245       (release 3.1, power check alone, +sensor_rate)
+    PASS sensor-rate run: SRAMs, gates and chains fall by 11.71 mW, 100.4% of the 11.66 mW that the idle
+         edges predict (at least 80%)
+    PASS sensor-rate run: total 50.24 mW against 62.29 mW, 19.3% lower (at least 10%)
+    PASS sustained run: total 60.89 mW against 65.38 mW (not above)
+    POWER TARGETS PASS
+    figures: power_mw=36.728       (release 4.0, power check alone, +sensor_rate)
+    PASS sustained run: 41.56 mW, at most 45.0 mW (release_3.1: 60.89 mW)
+    PASS sensor-rate run: 36.73 mW, at most 40.0 mW (release_3.1: 50.24 mW)
+    POWER TARGETS PASS
+
+The tables by group and by SRAM in the release run are those of the closure above to the last digit.
+
+4.0 against 3.1
+---------------
+
+==============================================  =========================  =========================
+figure                                          3.1 (s17)                  4.0 (s18)
+==============================================  =========================  =========================
+sign-off                                        SIGNOFF PASS               SIGNOFF PASS
+die                                             304.56 x 203.04 um         272.16 x 181.44 um
+                                                (61,838 um2)               (49,381 um2)
+setup at SS, func / shift                       +52.6 / +519.0 ps          +29.7 / +527.4 ps
+hold at FF, both modes                          +5.2 ps                    +8.7 ps
+skew; port registers from the mean              43.0 ps; 18.0 ps           29.9 ps; 12.8 ps
+static drop, VDD / VSS                          1.08% / 1.54%              1.90% / 2.13%
+SLVT share                                      18.84%                     15.11%
+cells synthesized                               25,379                     29,946
+cells placed, and spare and tie cells           34,317 and 605             37,528 and 550
+hold buffers                                    6,279                      3,587
+utilization, routed                             60.14%                     60.92%
+wire                                            365,174 um                 522,744 um
+power, sustained run (ceiling 45.0 mW for 4.0)  60.89 mW                   41.56 mW
+power, sensor-rate run (ceiling 40.0 mW)        50.24 mW                   36.73 mW
+break-even access energy, 256 x 256 against                                6.55 times (sustained),
+2048 x 39                                                                  6.95 times (sensor rate)
+latency, interval                               18 cycles, 33 cycles       18 cycles, 33 cycles
+==============================================  =========================  =========================
+
+The hold buffers are counted by name in each final netlist (``hold<N>``, the name the flow's repairs give
+them). The derivative's wire is 43% above 3.1's in a die 20% smaller: 480 lane product bits and the line
+buffer's row and write buses cross its SRAM stacks, and the scan chains now follow the clock leaves.
+
+What the release run did not cover: the fault checks and the mutant proofs of the earlier levels ran as in
+their own releases; the SRAM paths rest on typical views; the drop assumes the chip's bump grid on the block's
+origin; no dynamic drop was analysed, and the SRAM views' access energy does not depend on the word width.

@@ -104,3 +104,18 @@ inanga_hdn_lp,setup_slack_ns,0.052563
 inanga_hdn_lp,synth_cells,25379
 inanga_hdn_lp,timed_endpoints,23296
 inanga_hdn_lp,wire_length_um,365174
+inanga_hdn_wide,bench_histogram_interval_cycles,33
+inanga_hdn_wide,bench_latency_cycles,18
+inanga_hdn_wide,cell_area_um2,6428.48
+inanga_hdn_wide,core_area_um2,47439.8
+inanga_hdn_wide,die_area_um2,49380.7
+inanga_hdn_wide,excepted_endpoints,4
+inanga_hdn_wide,exceptions,6
+inanga_hdn_wide,hold_slack_ns,0.008718
+inanga_hdn_wide,max_delays_ns,0.941176
+inanga_hdn_wide,period_ns,0.941176
+inanga_hdn_wide,power_mw,41.5594
+inanga_hdn_wide,setup_slack_ns,0.029661
+inanga_hdn_wide,synth_cells,29946
+inanga_hdn_wide,timed_endpoints,37778
+inanga_hdn_wide,wire_length_um,522744

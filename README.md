@@ -16,7 +16,7 @@ release 4.0). Each is delivered as a routed block with GDS, LEF, Liberty, scan n
 of its spare cells (`make eco3-views`, `make grade-views`, `make compact-views`, `make lp-views` and `make
 wide-views`, doc/integration.rst).
 
-![routed block of release 3.1, supply wires and fill hidden](runs/pictures/s17_lp_routed.png)
+![routed block of release 4.0, supply wires and fill hidden](runs/pictures/wf6_wide_routed.png)
 
 ## Targets and results
 
@@ -40,17 +40,18 @@ The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a 
 checkout of commit 6f56a31, which rebuilt and signed off all six levels in one run (runs/release_3_0.rst,
 runs/compact.rst). Those of 3.1 come from run s17, the same command in a clean checkout of commit e9d09c1,
 which rebuilt and signed off all seven levels in one run and measured 3.0 and 3.1 on the sensor-rate run
-(runs/release_3_1.rst, runs/lp.rst). Those of 4.0 come from run ws3, the whole sign-off of layout wf6, built
-from commit bde396e (runs/release_4_0.rst, runs/wide.rst), which its release run repeats from a clean
-checkout. Both SRAMs have only a typical timing view, so every figure of a path through one is an estimate. Cell counts give
-the spare and tie cells apart, since they serve later fixes and not the size target. The port registers'
-distance from the mean clock arrival is that of sign-off's clocks check at SS (s14, and gs3 on the database
-that s15 rebuilt bit for bit). The project's clock check on the routed block reads 16.3 ps (s14) and 20.5 ps
-(g3) instead, because it times the flow's SPEF with the SDC's 5% late derate and takes the mean over the
-5,547 clock pins (360.0 and 348.3 ps), while sign-off extracts the routed DEF itself (mean 341.8 and
-330.4 ps).
+(runs/release_3_1.rst, runs/lp.rst). Those of 4.0 come from run s18, the same command in a clean checkout of
+commit c902cb8, which rebuilt and signed off all eight levels in one run and measured 3.1 and 4.0 on the
+sensor-rate run (runs/release_4_0.rst, runs/wide.rst); its layout of the derivative is bit for bit wf6, whose
+sign-off ws3 gave the same figures. Both SRAMs have only a typical timing view, so every figure of a path
+through one is an estimate. Cell counts give the spare and tie cells apart, since they serve later fixes and
+not the size target. The port registers' distance from the mean clock arrival is that of sign-off's clocks
+check at SS (s14, and gs3 on the database that s15 rebuilt bit for bit). The project's clock check on the
+routed block reads 16.3 ps (s14) and 20.5 ps (g3) instead, because it times the flow's SPEF with the SDC's 5%
+late derate and takes the mean over the 5,547 clock pins (360.0 and 348.3 ps), while sign-off extracts the
+routed DEF itself (mean 341.8 and 330.4 ps).
 
-| target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | release 3.0, compact (s16, 6f56a31) | release 3.1, low power (s17, e9d09c1) | release 4.0, wide memory (ws3 on wf6, bde396e) | source |
+| target | specification | release 1.3, 1.0625 GHz (s14, 9693faf) | release 2.0, 1.25 GHz (s15 and s15b, 377fc9d) | release 3.0, compact (s16, 6f56a31) | release 3.1, low power (s17, e9d09c1) | release 4.0, wide memory (s18, c902cb8) | source |
 |---|---|---|---|---|---|---|---|
 | clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941.176 ps (1.3, 3.0) and 800 ps (2.0), slack ≥ 0 | +47.1 ps (func), +527.9 ps (shift) | +30.5 ps (func), +397.4 ps (shift) | +17.8 ps (func), +502.1 ps (shift) | +52.6 ps (func), +519.0 ps (shift) | +29.7 ps (func), +527.4 ps (shift) | sign-off, slack |
 | hold at FF, 8 ps uncertainty | slack ≥ 0 | +8.5 ps in both modes | +7.1 ps in both modes | +4.6 ps in both modes | +5.2 ps in both modes | +8.7 ps in both modes | sign-off, slack |
@@ -66,7 +67,7 @@ that s15 rebuilt bit for bit). The project's clock check on the routed block rea
 | spare cells | 11 islands of the 1.2 plan, every logic cell within 84 um of each type | 18 used, 521 and 66 tie cells left; NAND2, AOI22 and OAI22 beyond 84 um of the east units | 539 and 66 tie cells, all idle, worst distance 78.1 um | 539 and 66 tie cells, all idle, worst distance 75.4 um, every row site within 80.0 um | 539 and 66 tie cells, all idle, worst distance 72.0 um, every row site within 80.0 um | 490 and 60 tie cells in 10 islands, all idle, worst distance 73.6 um, every row site within 73.7 um | spare checks |
 | outline | 1.5:1; 46% starting utilization (1.x, 2.0); 304.56 × 203.04 um (3.0, 3.1); 272.16 × 181.44 um (4.0) | 343.44 × 228.96 um, 46.93% routed | 343.44 × 228.96 um, 47.20% routed | 304.56 × 203.04 um, 59.1% placed, 60.67% routed | 304.56 × 203.04 um, 60.14% routed | 272.16 × 181.44 um (42 steps), 60.92% routed | sign-off, goals and placement |
 | size | about 50,000 cells (estimate) | 31,944 placed, and 605 spare and tie cells | 33,908 placed, and 605 spare and tie cells | 37,894 placed, and 605 spare and tie cells | 34,317 placed, and 605 spare and tie cells | 37,528 placed, and 550 spare and tie cells | sign-off, size and placement |
-| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | routing and DRC clean, the deck on 107 of 532 windows with 47,305 stock markers unjudged (ws3); LVS with the SRAMs as black boxes | sign-off |
+| DRC, LVS, routing | clean | clean (LVS with the SRAMs as black boxes) | clean (the same) | clean (the same) | clean (the same) | routing and DRC clean, the deck on 107 of 532 windows with 47,305 stock markers unjudged (s18); LVS with the SRAMs as black boxes | sign-off |
 | bench coverage / mutants | 90% / 85% and 70% | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 19 of 20 | 100% / 30 of 30 and 17 of 20 | sign-off |
 | equivalence of the final netlist | proved | proved against the ECO 3 patched RTL | proved against the grade's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free | proved against the derivative's RTL, no unknown left free; its line buffer proved equal to 1.3's from reset | proved against the derivative's RTL with `scan_en` at 0 and the SRAMs as boxes (`make wide-equivalence`); sign-off's rtl check leaves 620 of 27,141 compare points to random simulation | `make eco3-equivalence`, `make grade-equivalence`, `make compact-equivalence`, sign-off equiv and rtl, `make wide-equivalence` |
 | scan | eight chains through every flip-flop but the synchronizer's first stage and the spares | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 5,537 flops, shift simulation passes | 8,318 flops, shift simulation passes | `make eco3-checks`, `make grade-checks`, `make compact-checks`, `make wide-checks` |
@@ -87,12 +88,13 @@ and the commit that carries its record.
 | 1.3 | ECO 3, second peak in metal only | 9693faf | f8caed6 | s14 |
 | 2.0 | 1.25 GHz grade of 1.3 | 377fc9d | 2e12521 | s15, s15b |
 | 3.0 | compact derivative of 1.3 | 6f56a31 | 0df0f8e | s16 |
-| 3.1 | 3.0 with its SRAM clocks gated | e9d09c1 | the commit that adds runs/release_3_1.rst | s17 |
+| 3.1 | 3.0 with its SRAM clocks gated | e9d09c1 | fc3706b | s17 |
+| 4.0 | wide-memory derivative of 3.1 | c902cb8 | the commit that adds the release run to runs/release_4_0.rst | s18 |
 
 ## Status
 
-This is release 3.1 (doc/release_notes.rst, runs/release_3_1.rst), and all four designs are signed off. Run
-s17 rebuilt all seven levels from a clean checkout of commit e9d09c1 and gave these summary lines:
+This is release 4.0 (doc/release_notes.rst, runs/release_4_0.rst), and all five designs are signed off. Run
+s18 rebuilt all eight levels from a clean checkout of commit c902cb8 in 230 min and gave these summary lines:
 
     SIGNOFF PASS inanga_hdn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS inanga_hdn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
@@ -101,26 +103,29 @@ s17 rebuilt all seven levels from a clean checkout of commit e9d09c1 and gave th
     SIGNOFF PASS inanga_hdn_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS inanga_hdn_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS inanga_hdn_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Every project check passed on all seven: flow, floorplan on the placed and routed blocks, clock, scan shift,
+Every project check passed on all eight: flow, floorplan on the placed and routed blocks, clock, scan shift,
 targets, four-state, the spare checks, the pin tables and RTL identity of the grade and the compact
-derivative, the channel rows and spare reach of both derivatives, the low-power derivative's SRAM clocks,
-line buffer proof, bench patch and SRAM clock assertions, and the hand-off views with their read-back checks
-and the proof of the final netlist. After the sign-offs, both derivatives' power on the sensor-rate run met
-the power targets. signoff/pending is empty.
+derivative, the channel rows and spare reach of the derivatives, the low-power derivative's SRAM clocks, line
+buffer proof, bench patch and SRAM clock assertions, the wide-memory derivative's SRAM clocks, schedule check,
+unit testbench, bench assertions, pin order and stack crossings, and the hand-off views with their read-back
+checks and the proof of the final netlist. After the sign-offs, the power of 3.1 and 4.0 on both runs met
+their targets. signoff/pending is empty.
 
-Release 4.0, the wide-memory derivative (level `inanga_hdn_wide`, sources in wide/), is closed and awaits its
-release run. Its RTL is frozen at 0ef276f. Its layout of record, wf6, orders each scan chain by clock leaf,
-which took the hold buffers from 6,540 to 3,587, and its whole sign-off ws3 passes 29 of sign-off's checks with
-setup +29.7 ps, hold +8.7 ps, a drop of 2.13%, 41.6 mW on the sustained run and 36.7 mW on the sensor-rate run,
-and every project check (`make wide-checks`, 17 checks). Its record check has no row to compare with until the
-release run, `make signoff SIGNOFF_ARGS=--record`, which builds and signs off all eight levels and writes the
-level's row. signoff/pending is empty from the release commit on, since the sign-off command fails a recorded
-run that has a pending row under which nothing fails. The closure
-items, each with its figures, are in runs/release_4_0.rst: the crossings of the SRAM stacks and a regrouped
-accumulate array (tried, not taken), the hold buffers by class and their cause, the flow's drop estimate, power
-at both rates against 3.1 with the break-even factor of the SRAM's access energy, the current in the read
-cycles, the clock and pins, and the worst paths.
+The wide-memory derivative's layout in s18 is bit for bit wf6, whose closure items are in runs/release_4_0.rst:
+the crossings of the SRAM stacks and a regrouped accumulate array (tried, not taken), the hold buffers by
+class with their cause (the scan chains now ordered by clock leaf, which took them from 6,540 to 3,587), the
+flow's drop estimate, power at both rates against 3.1 with the break-even factor of the SRAM's access energy,
+the current in the read cycles, the clock and pins, and the worst paths. Open for 4.0: both SRAM views charge
+an access the same energy whatever its width, so the saving against 3.1 holds only while a 256 x 256 access
+costs less than about 6.5 times a 2048 x 39 access; the SRAMs draw their current in pulses at five read
+cycles of every 33 and no dynamic drop was analysed; a stuck-open SRAM clock gate is invisible to scan and the
+gates' test enable is timed only by the flow; 480 lane product bits cross an SRAM stack; the weight unit's
+dividers set setup; the flow's drop estimate reads half of sign-off's on this level; control mutants 99 and
+108 survive, since they drop resets of registers whose input is zero throughout reset; and, as before, the
+typical-only SRAM view, the empty SRAM GDS, LVS with the SRAMs as black boxes, no antenna rules, static drop
+only and the bump grid on the block's origin.
 
 Release 4.0 is the wide-memory derivative. Its RTL is the low-power derivative's copy with a new line buffer
 and SRAM wrapper (wide/rtl/) and wide/rtl.patch on the units that change. The line buffer keeps each tap's
