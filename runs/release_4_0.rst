@@ -419,6 +419,9 @@ The hold buffers are counted by name in each final netlist (``hold<N>``, the nam
 them). The derivative's wire is 43% above 3.1's in a die 20% smaller: 480 lane product bits and the line
 buffer's row and write buses cross its SRAM stacks, and the scan chains now follow the clock leaves.
 
+CI passed on the record commit 66c462b from a clean clone with an empty home folder (run ci19, 20 min 42 s,
+alone), with every level placed at the figures of ci18.
+
 What the release run did not cover: the fault checks and the mutant proofs of the earlier levels ran as in
 their own releases; the SRAM paths rest on typical views; the drop assumes the chip's bump grid on the block's
 origin; no dynamic drop was analysed, and the SRAM views' access energy does not depend on the word width.

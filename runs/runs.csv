@@ -105,3 +105,4 @@ ws3,2026-12-21,whole sign-off of wf6: 29 passed; record open (no row until the r
 wp6,2026-12-21,sign-off's power check alone on wf6 with the sensor-rate workload: 36.73 mW (3.1: 50.245 mW; ceiling 40.0 mW),sign-off,,,,,,6428.5,38078,60.92,,release_4_0.rst
 ci18,2026-12-21,commit 91cd01b from a clean clone (CI with the tool layer's SRAM setting; 23 min 22 s; alone but for a document reading); every level placed as in ci17; the derivative at +48.9 ps,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_4_0.rst
 s18,2026-12-21,release 4.0: make signoff SIGNOFF_ARGS=--record in a clean checkout of c902cb8; eight levels SIGNOFF PASS in 230 min 16 s; the derivative bit for bit wf6 with the figures of ws3; 41.56 and 36.73 mW against the 45.0 and 40.0 mW ceilings,sign-off,29.7,0.0,8.7,0,0,6428.5,38078,60.92,560.6,release_4_0.rst
+ci19,2026-12-21,record commit 66c462b from a clean clone (CI; 20 min 42 s alone); every level placed as in ci18,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_4_0.rst

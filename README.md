@@ -227,13 +227,13 @@ assertions, and the wide-memory derivative's schedule check, unit testbench and 
 grade and the derivatives it then runs the flow through placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs)
 and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
-clean clone it took 23 min 22 s on commit 91cd01b (run ci18), with the tool layer's SRAM setting, every level
-placed at the figure of ci17; it took 20 min 53 s on commit 3df746f (run ci17) and 23 min 37 s on commit
-6b91500 (run ci16), each alone. By the log's timestamps of ci16 the seven benches took about 6 minutes and the
-five flows with their checks the rest, the wide-memory derivative's about 4 minutes; its bench, schedule check,
-unit testbench and assertions take 2 min 39 s when run alone. Before the wide-memory derivative, with the
-benches one at a time, CI took 18 min 53 s on the release 3.1 record commit fc3706b (run ci15). The patched
-design of 1.1 is also that of 1.2.
+clean clone it took 20 min 42 s on the release 4.0 record commit 66c462b (run ci19) and 23 min 22 s on commit
+91cd01b (run ci18), with the tool layer's SRAM setting, every level placed at the figure of ci17; it took 20
+min 53 s on commit 3df746f (run ci17) and 23 min 37 s on commit 6b91500 (run ci16), each alone. By the log's
+timestamps of ci16 the seven benches took about 6 minutes and the five flows with their checks the rest, the
+wide-memory derivative's about 4 minutes; its bench, schedule check, unit testbench and assertions take 2 min
+39 s when run alone. Before the wide-memory derivative, with the benches one at a time, CI took 18 min 53 s on
+the release 3.1 record commit fc3706b (run ci15). The patched design of 1.1 is also that of 1.2.
 
 `make signoff` first checks that the disk has the 90 GB that the eight sign-offs' fault checks need (`make
 check-space`, shown failing by `make test-check-space`). It then builds the 1.0 routed block from synthesis,
