@@ -90,7 +90,9 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/pictur
 # Whole sign-off, into the folder named by its argument
 SIGNOFF_CMD = $(SIGNOFF) run -j $(THREADS) signoff/inanga_hdn.toml --out $(1)
 
-# Four-state simulation from power-up through reset and a short stream; exits 1 on an unknown output
+# Four-state simulation from power-up through reset, a short stream and scan shifts; exits 1 on an unknown or
+# changed output or a failed assertion. FOURSTATE_ARGS adds plusargs.
 FOURSTATE_CMD = mkdir -p build/verif/fourstate && poppy sim --top hdn_fourstate_tb --seed 1 --timescale 1ns/1ps \
 	--threads 1 --build-threads 1 --cache build/verif/fourstate/cache tests/fourstate_cells.sv $(SOURCES) \
-	tests/fourstate_tb.sv > build/verif/fourstate/run.log 2>&1; status=$$?; tail -3 build/verif/fourstate/run.log; exit $$status
+	tests/fourstate_tb.sv $(FOURSTATE_ARGS) > build/verif/fourstate/run.log 2>&1; status=$$?; \
+	grep -h '^four-state run\|FOURSTATE' build/verif/fourstate/run.log; exit $$status
