@@ -117,7 +117,7 @@ SIGNOFF_ARGS ?=
 signoff: check-space finish eco-finish eco2-finish eco3-finish eco3-synth grade-finish compact-finish lp-finish \
 	wide-finish
 	@status=0; \
-	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate views \
+	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate test-fourstate views \
 		eco-checks eco-fourstate eco-views eco2-checks eco2-views eco3-checks eco3-fourstate eco3-views \
 		grade-checks grade-views compact-checks compact-views lp-checks lp-views wide-checks wide-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
@@ -238,7 +238,38 @@ clean-flow:
 
 FORCE:
 
-# Four-state simulation: no unknown output once reset has acted
-.PHONY: fourstate
+# Four-state simulation: no unknown output once reset has acted, and after scan shifts and a reset the outputs of
+# the first run
+.PHONY: fourstate test-fourstate fourstate-levels
 fourstate:
 	$(FOURSTATE_CMD)
+
+# The four-state run must fail when rst_n stays high after the shifts, and when the lane's weight check is let on
+# between a shift and its reset
+FOURSTATE_FAULT := build/verif/fourstate_fault
+test-fourstate:
+	@rm -rf $(FOURSTATE_FAULT) && mkdir -p $(FOURSTATE_FAULT) && cp -r rtl $(FOURSTATE_FAULT)/ \
+		&& patch -p1 -s -d $(FOURSTATE_FAULT) < tests/faults/lane_check_before_reset.patch
+	@if $(MAKE) --no-print-directory fourstate FOURSTATE_ARGS=+keep_reset_high_after_shifts \
+		> $(FOURSTATE_FAULT)/no_reset.log 2>&1; then \
+		echo "the four-state run passed with rst_n high after the shifts"; exit 1; \
+	elif grep -q '^four-state run: .* compared with the first run, [1-9][0-9]* differ' $(FOURSTATE_FAULT)/no_reset.log; then \
+		grep -h 'compared with the first run' $(FOURSTATE_FAULT)/no_reset.log; \
+		echo "the four-state run failed with rst_n high after the shifts, as it must"; \
+	else \
+		tail -3 $(FOURSTATE_FAULT)/no_reset.log; echo "the four-state run failed for another reason"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory fourstate SOURCES="$(subst rtl/,$(FOURSTATE_FAULT)/rtl/,$(SOURCES))" \
+		> $(FOURSTATE_FAULT)/lane_check.log 2>&1; then \
+		echo "the four-state run passed with the lane's check on before the reset"; exit 1; \
+	elif grep -q 'fourstate_fault/rtl/hdn_lane.sv' build/verif/fourstate/run.log \
+		&& grep -q '^FOURSTATE PASS' build/verif/fourstate/run.log; then \
+		echo "the four-state run failed on the lane's check before the reset, as it must"; \
+	else \
+		tail -3 build/verif/fourstate/run.log; echo "the four-state run failed for another reason"; exit 1; \
+	fi
+
+# Every level's four-state run
+fourstate-levels:
+	$(MAKE) --no-print-directory fourstate eco-fourstate eco3-fourstate grade-fourstate compact-fourstate lp-fourstate \
+		wide-fourstate

@@ -3,7 +3,8 @@
 # grade and the three derivatives, the flow through placement with its checks, equivalence of the placed netlist with
 # the RTL, and early sign-off of the placed DEF; for the low-power derivative also the proof of its line buffer,
 # its bench patch and its SRAM clock assertions; for the wide-memory derivative also its schedule check, unit
-# testbench and bench assertions. Coverage runs since the RTL freeze.
+# testbench and bench assertions; every level's four-state run with its scan shifts. Coverage runs since the RTL
+# freeze.
 
 CI_DIR := build/ci
 
@@ -84,6 +85,7 @@ ci-benches:
 	$(MAKE) --no-print-directory -j2 --output-sync=target $(CI_BENCHES)
 
 ci: ci-benches
+	$(MAKE) fourstate-levels test-fourstate
 	$(MAKE) ci-flow test-ci-flow
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan test-check-floorplan

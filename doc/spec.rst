@@ -255,6 +255,12 @@ pipeline drains fully before an idle gap.
 Every flip-flop but the synchronizer's first stage is on one of eight scan chains, stitched by location
 after the first global placement.
 
+A shift leaves scan data in the registers until the next reset has acted, so the block must be reset after
+scan test. The RTL's assertions and the derivatives' checkers are therefore held off while ``scan_en`` is 1
+and from the end of a shift until a reset has acted. The four-state run shifts three times in a frame, each
+time resets the block and sends the stream again, and checks that the outputs repeat those of the first run
+in every cycle.
+
 Floorplan
 ---------
 

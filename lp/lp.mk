@@ -72,8 +72,8 @@ lp-measure: lp-global-route
 	@grep -h '^FIGURE' $(LP_FLOW)/global_route.log
 	@column -t -s '	' $(LP_CHECKS)/path_classes_grt.tsv | cut -c1-110
 
-# Four-state run of the derivative's RTL
-lp-fourstate: private SOURCES = $(LP_SOURCES)
+# Four-state run of the derivative's RTL, with the SRAM clock checks bound in
+lp-fourstate: private SOURCES = $(LP_SOURCES) $(LP_CLOCK_CHECK_FILES)
 lp-fourstate: lp-src
 	$(FOURSTATE_CMD)
 
@@ -165,14 +165,15 @@ test-lp-sram-clocks:
 	fi
 
 # The project's own checks on the derivative, as for the compact derivative, with the SRAM clocks, the proof of
-# the changed unit, the bench patch and the bench's clock assertions. All run; the target fails if any failed.
+# the changed unit, the bench patch and the bench's clock assertions. Its four-state run has the SRAM clock checks
+# bound in. All run; the target fails if any failed.
 .PHONY: lp-checks
 lp-checks: lp-finish
 	@status=0; \
-	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets fourstate; do \
+	for check in ci-flow check-floorplan check-floorplan-final check-clock scan-shift check-targets; do \
 		$(LP_MAKE) $$check || status=1; \
 	done; \
-	for check in lp-check-spares lp-channels lp-spare-reach lp-room lp-classes lp-sram-clocks lp-proof \
+	for check in lp-fourstate lp-check-spares lp-channels lp-spare-reach lp-room lp-classes lp-sram-clocks lp-proof \
 		lp-bench-patch lp-clock-checks; do \
 		$(MAKE) --no-print-directory -o lp-finish $$check || status=1; \
 	done; \

@@ -80,16 +80,25 @@ module hdn_accumulate (
     end
   end
 
+  // A scan shift leaves its data in the registers until the next reset, so the checks wait for that reset
+`ifndef SYNTHESIS
+  logic scan_data_held;
+
+  always_ff @(posedge clk) begin
+    scan_data_held <= scan_en | (scan_data_held & ~rst);
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (!rst && product_valid) begin
+      if (!rst && !scan_en && !scan_data_held && product_valid) begin
         assert (group_sum[0][i][21:20] == 2'd0 && group_sum[1][i][21:20] == 2'd0 && group_sum[2][i][21:20] == 2'd0);
       end
-      if (!rst && valid_q[0]) begin
+      if (!rst && !scan_en && !scan_data_held && valid_q[0]) begin
         assert (rounded_sum[i][21:20] == 2'd0);
       end
     end
   end
+`endif
 
   assign total = total_q;
   assign total_valid = valid_q[1];

@@ -88,12 +88,21 @@ module hdn_lane #(
     end
   end
 
-  // The weights of a window add up to 256, so no lane weight exceeds it and every product fits 20 bits.
+  // The weights of a window add up to 256, so no lane weight exceeds it and every product fits 20 bits. A scan
+  // shift leaves its data in the registers until the next reset, so the check waits for that reset.
+`ifndef SYNTHESIS
+  logic scan_data_held;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    scan_data_held <= scan_en | (scan_data_held & ~rst);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !scan_en && !scan_data_held) begin
       assert (weight_q <= 9'd256);
     end
   end
+`endif
 
   assign product = product_q;
 

@@ -1,4 +1,5 @@
-// Four-state run: no unknown on the outputs once reset has acted
+// Four-state run: no unknown on the outputs once reset has acted, and scan shifts in mid-frame after which a
+// reset brings back the outputs of the first run
 
 module hdn_fourstate_tb;
 
@@ -8,6 +9,7 @@ module hdn_fourstate_tb;
   localparam real PERIOD_NS = 0.941176;
   localparam int WIDTH = 4;
   localparam int REPORTED = 5;
+  localparam int SHIFTS = 3;
 
   logic        clk;
   logic        rst_n;
@@ -40,17 +42,22 @@ module hdn_fourstate_tb;
     forever #(PERIOD_NS / 2.0) clk = ~clk;
   end
 
-  // Stimulus, one entry per cycle. Fields that the interface ignores stay unknown: idle data, scan_in,
-  // reserved header bits and the flush words.
+  // Stimulus, one entry per cycle. Fields that the interface ignores stay unknown: idle data, scan_in outside
+  // a shift, reserved header bits and the flush words. The outputs are judged after the entries that have
+  // judged set.
   typedef struct {
     logic        reset_n;
     logic        raw_valid;
     logic [38:0] raw_data;
     logic        prior_valid;
     logic [38:0] prior_data;
+    logic        shift;
+    bit          judged;
+    int          stream_at;
   } cycle_t;
 
   cycle_t plan[$];
+  bit     judging;
 
   function automatic cycle_t idle_cycle(logic reset_n);
     cycle_t entry;
@@ -59,7 +66,29 @@ module hdn_fourstate_tb;
     entry.raw_data = 'x;
     entry.prior_valid = 1'b0;
     entry.prior_data = 'x;
+    entry.shift = 1'b0;
+    entry.judged = judging;
+    entry.stream_at = -1;
     return entry;
+  endfunction
+
+  // rst_n low for four edges. The reset has acted from the second edge after the first that samples it low.
+  function automatic void reset_pulse(logic reset_n);
+    judging = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      plan.push_back(idle_cycle(reset_n));
+      if (i == 1) judging = 1'b1;
+    end
+  endfunction
+
+  // Scan shift with the stream stopped. The registers then hold scan data, and the outputs are not judged
+  // until a reset has acted.
+  function automatic void scan_shift(int cycles);
+    cycle_t entry;
+    judging = 1'b0;
+    entry = idle_cycle(1'b1);
+    entry.shift = 1'b1;
+    repeat (cycles) plan.push_back(entry);
   endfunction
 
   function automatic void idle(int cycles);
@@ -130,6 +159,7 @@ module hdn_fourstate_tb;
 
   // Checks, in the middle of the cycle after each edge
   int unknown_cycles;
+  int judged_cycles;
   int first_words;
   int frame_words;
   int closing_words;
@@ -138,14 +168,15 @@ module hdn_fourstate_tb;
 
   always @(posedge clk) edge_count++;
 
-  function automatic void check_outputs();
+  function automatic void check_outputs(bit count_words);
+    judged_cycles++;
     if ($isunknown(filt_tvalid) || $isunknown(filt_tdata) || $isunknown(scan_out)) begin
       unknown_cycles++;
       if (unknown_cycles <= REPORTED) begin
         $display("UNKNOWN after edge %0d: filt_tvalid %b filt_tdata %h scan_out %b", edge_count, filt_tvalid,
                  filt_tdata, scan_out);
       end
-    end else if (filt_tvalid) begin
+    end else if (filt_tvalid && count_words) begin
       if (filt_tdata[38:36] == 3'd5 || filt_tdata[38:36] == 3'd6) first_words++;
       if (filt_tdata[38:36] == 3'd6) frame_words++;
       if (filt_tdata[38:36] == 3'd4) closing_words++;
@@ -153,19 +184,55 @@ module hdn_fourstate_tb;
     end
   endfunction
 
-  // +no_reset leaves rst_n high, which must fail the check
+  // Outputs of the first run's stream, which every later copy of the stream must repeat
+  logic        first_valid[];
+  logic [38:0] first_data[];
+  int          compared_cycles;
+  int          compared_words;
+  int          mismatches;
+
+  function automatic void compare_outputs(int at);
+    compared_cycles++;
+    if (filt_tvalid === 1'b1) compared_words++;
+    if (filt_tvalid !== first_valid[at] || (first_valid[at] === 1'b1 && filt_tdata !== first_data[at])) begin
+      mismatches++;
+      if (mismatches <= REPORTED) begin
+        $display("MISMATCH after edge %0d, stream cycle %0d: filt_tvalid %b filt_tdata %h, first run %b %h", edge_count,
+                 at, filt_tvalid, filt_tdata, first_valid[at], first_data[at]);
+      end
+    end
+  endfunction
+
+  // Shifts in the frame of three lines, which starts at stream cycle 200: cycle of the stream at which each
+  // begins, its length, and the idle cycles between its end and rst_n going low
+  int shift_at[SHIFTS] = '{245, 370, 530};
+  int shift_cycles[SHIFTS] = '{100, 300, 600};
+  int shift_gap[SHIFTS] = '{1, 4, 12};
+
+  // +no_reset leaves rst_n high at power-up, and +keep_reset_high_after_shifts after the shifts. Each must fail
+  // the run.
   initial begin
     bit apply_reset;
-    longint reset_edge;
+    bit reset_after_shift;
+    int stream_start;
+    int stream_end;
+    int shift_edges;
     apply_reset = !$test$plusargs("no_reset");
+    reset_after_shift = !$test$plusargs("keep_reset_high_after_shifts");
     unknown_cycles = 0;
+    judged_cycles = 0;
     first_words = 0;
     frame_words = 0;
     closing_words = 0;
     echo_headers = 0;
+    compared_cycles = 0;
+    compared_words = 0;
+    mismatches = 0;
+    shift_edges = 0;
     edge_count = 0;
 
     // Power-up with every input unknown, then rst_n low for four edges
+    judging = 1'b0;
     repeat (2) begin
       cycle_t entry;
       entry = idle_cycle(1'bx);
@@ -173,8 +240,9 @@ module hdn_fourstate_tb;
       entry.prior_valid = 1'bx;
       plan.push_back(entry);
     end
-    repeat (4) plan.push_back(idle_cycle(!apply_reset));
+    reset_pulse(!apply_reset);
     idle(4);
+    stream_start = plan.size();
 
     // Five pixels of a frame with the reset configuration, whose width of 184 comes from the pending
     // bank's reset value. A configuration follows, and a start of frame at column 5 is a framing error
@@ -196,34 +264,62 @@ module hdn_fourstate_tb;
     frame(2, 60);
     repeat (WIDTH + 1) flush();
     idle(80);
+    stream_end = plan.size();
+    for (int i = stream_start; i < stream_end; i++) plan[i].stream_at = i - stream_start;
+    first_valid = new[stream_end - stream_start];
+    first_data = new[stream_end - stream_start];
 
-    // Entry i is sampled at edge i + 1, so rst_n is first sampled low at edge 3 and the reset has acted from
-    // edge 5 on
-    scan_en = 1'b0;
-    reset_edge = 3;
+    // Each shift: a reset, the stream up to the shift, the shift, a reset and the whole stream again
+    for (int k = 0; k < SHIFTS; k++) begin
+      reset_pulse(1'b0);
+      idle(4);
+      for (int i = 0; i < shift_at[k]; i++) plan.push_back(plan[stream_start + i]);
+      scan_shift(shift_cycles[k]);
+      idle(shift_gap[k]);
+      reset_pulse(!reset_after_shift);
+      idle(4);
+      for (int i = stream_start; i < stream_end; i++) plan.push_back(plan[i]);
+    end
+
+    // Entry i is sampled at edge i + 1
     foreach (plan[i]) begin
       rst_n = plan[i].reset_n;
       raw_tvalid = plan[i].raw_valid;
       raw_tdata = plan[i].raw_data;
       prior_tvalid = plan[i].prior_valid;
       prior_tdata = plan[i].prior_data;
-      scan_in = 'x;
+      scan_en = plan[i].shift;
+      scan_in = plan[i].shift ? 8'($urandom) : 8'bx;
+      if (plan[i].shift) shift_edges++;
       @(negedge clk);
       if (edge_count == 1 && !$isunknown(filt_tvalid)) begin
         $fatal(1, "FOURSTATE FAIL: filt_tvalid is known before reset, so the run did not start unknown");
       end
-      if (edge_count >= reset_edge + 2) check_outputs();
+      if (plan[i].judged) begin
+        check_outputs(i < stream_end);
+        if (plan[i].stream_at >= 0 && i < stream_end) begin
+          first_valid[plan[i].stream_at] = filt_tvalid;
+          first_data[plan[i].stream_at] = filt_tdata;
+        end else if (plan[i].stream_at >= 0) begin
+          compare_outputs(plan[i].stream_at);
+        end
+      end
     end
 
-    $display("four-state run: outputs checked after edges %0d to %0d, %0d of them unknown", reset_edge + 2, edge_count,
+    $display("four-state run: outputs judged after %0d of %0d edges, %0d of them unknown", judged_cycles, edge_count,
              unknown_cycles);
     $display("four-state run: %0d output packets (%0d frame starts), %0d closing words, %0d configuration echoes",
              first_words, frame_words, closing_words, echo_headers);
+    $display("four-state run: %0d shifts of %0d edges in all, %0d cycles and %0d output words compared with the first run, %0d differ",
+             SHIFTS, shift_edges, compared_cycles, compared_words, mismatches);
     if (unknown_cycles != 0) begin
       $fatal(1, "FOURSTATE FAIL: unknown output after reset");
     end
     if (first_words != 16 || frame_words != 2 || closing_words != 16 || echo_headers != 1) begin
       $fatal(1, "FOURSTATE FAIL: expected 16 output packets, 2 frame starts, 16 closing words and 1 echo");
+    end
+    if (mismatches != 0 || compared_words == 0) begin
+      $fatal(1, "FOURSTATE FAIL: outputs after a shift and reset differ from the first run");
     end
     $display("FOURSTATE PASS");
     $finish;

@@ -21,8 +21,8 @@ wide-src: lp-src
 
 -include $(filter-out wide/wide.mk,$(wildcard wide/*.mk))
 
-# Four-state run of the derivative's RTL
+# Four-state run of the derivative's RTL, with the line buffer's checks bound in
 .PHONY: wide-fourstate
-wide-fourstate: private SOURCES = wide/tb/fakeram7_256x256.sv $(WIDE_SOURCES)
+wide-fourstate: private SOURCES = wide/tb/fakeram7_256x256.sv $(WIDE_SOURCES) $(WIDE_CHECK_FILES)
 wide-fourstate: wide-src
 	$(FOURSTATE_CMD)

@@ -2,6 +2,7 @@
 
 bind hdn_line_buffer hdn_sram_clock_checks u_sram_clock_checks (
   .clk         (clk),
+  .rst         (rst),
   .scan_en     (scan_en),
   .enable_q    (enable_q),
   .write_q     (write_q),

@@ -2,6 +2,7 @@
 
 module hdn_sram_clock_checks (
   input logic                 clk,
+  input logic                 rst,
   input logic                 scan_en,
   input logic [8:0]           enable_q,
   input logic [8:0]           write_q,
@@ -28,6 +29,17 @@ module hdn_sram_clock_checks (
 
   assign header_source = held_wrap ? (held_source[0][0] | held_source[0][1] | held_source[1][0] | held_source[1][1])
                                    : (held_source[0][1] | held_source[1][1]);
+
+  // A scan shift leaves its data in the registers until a reset has acted, so the checks and the counts that
+  // they compare wait for that reset
+  logic scan_data_held = 1'b0;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    scan_data_held <= (scan_en !== 1'b0) || (scan_data_held && rst !== 1'b1);
+  end
+
+  assign checks_on = (scan_en === 1'b0) && !scan_data_held;
 
   // run name as the sign-off bench writes it
   string run_name;
@@ -76,8 +88,8 @@ module hdn_sram_clock_checks (
   always @(posedge clk) begin
     cycles++;
     for (int k = 0; k < 9; k++) begin
-      if (enable_q[k] === 1'b1) enabled[k]++;
-      else if (enable_q[k] !== 1'b0) unknown[k]++;
+      if (enable_q[k] === 1'b1 && checks_on) enabled[k]++;
+      else if (enable_q[k] !== 1'b0 && enable_q[k] !== 1'b1) unknown[k]++;
     end
     read_q <= enable_q & ~write_q;
   end
@@ -91,12 +103,12 @@ module hdn_sram_clock_checks (
 
     always @(posedge sram_clk[k]) begin
       pulses++;
-      if (sram_clk[k] === 1'b1 && !scan_en) gated_edges[k]++;
+      if (sram_clk[k] === 1'b1 && checks_on) gated_edges[k]++;
     end
 
     always @(posedge clk) begin
       enabled_at_edge = enable_q[k];
-      checked_at_edge = (scan_en === 1'b0) && !$isunknown(enable_q[k]);
+      checked_at_edge = checks_on && !$isunknown(enable_q[k]);
     end
 
     always @(negedge clk) begin
@@ -114,15 +126,14 @@ module hdn_sram_clock_checks (
   // Read data: a lane takes SRAM k's word, or a held header takes a fetched word, only in the cycle after a
   // read of that SRAM
   for (genvar k = 0; k < 9; k++) begin : g_read
-    assert property (@(posedge clk) disable iff (scan_en !== 1'b0) lane_take[k] |-> $past(enable_q[k] & ~write_q[k]))
+    assert property (@(posedge clk) checks_on && lane_take[k] |-> $past(enable_q[k] & ~write_q[k]))
     else begin
       failures++;
       $error("lane %0d took the read data of SRAM %0d, which was not read at the edge before", k, k);
     end
   end
 
-  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
-                   held_load |-> (header_source & ~$past(enable_q & ~write_q)) == 9'd0)
+  assert property (@(posedge clk) checks_on && held_load |-> (header_source & ~$past(enable_q & ~write_q)) == 9'd0)
   else begin
     failures++;
     $error("held headers took fetched words of SRAMs %b, not all of them read at the edge before", header_source);
@@ -131,7 +142,7 @@ module hdn_sram_clock_checks (
   // Non-vacuity counts, and the SRAMs not read at the edge before while their lane loads an operand, whose
   // words the lane's select masks
   always @(posedge clk) begin
-    if (scan_en === 1'b0) begin
+    if (checks_on) begin
       if (held_load === 1'b1) begin
         header_loads++;
         for (int k = 0; k < 9; k++) begin

@@ -49,6 +49,17 @@ module hdn_wide_checks (
   assign packet_taken = inanga_hdn.u_ingress.packet_take | inanga_hdn.u_ingress.packet_restart;
   assign packet_pixel = inanga_hdn.u_ingress.packet_pixel;
 
+  // A scan shift leaves its data in the registers until a reset has acted, so the checks and the counts that
+  // they compare wait for that reset
+  logic scan_data_held = 1'b0;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    scan_data_held <= (scan_en !== 1'b0) || (scan_data_held && rst !== 1'b1);
+  end
+
+  assign checks_on = (scan_en === 1'b0) && !scan_data_held;
+
   // run name as the sign-off bench writes it, or the unit bench's
   string run_name;
 
@@ -103,12 +114,12 @@ module hdn_wide_checks (
 
     always @(posedge sram_clk[k]) begin
       pulses++;
-      if (sram_clk[k] === 1'b1 && !scan_en) gated_edges[k]++;
+      if (sram_clk[k] === 1'b1 && checks_on) gated_edges[k]++;
     end
 
     always @(posedge clk) begin
       enabled_at_edge = enable_q[k];
-      checked_at_edge = (scan_en === 1'b0) && !$isunknown(enable_q[k]);
+      checked_at_edge = checks_on && !$isunknown(enable_q[k]);
     end
 
     always @(negedge clk) begin
@@ -196,9 +207,9 @@ module hdn_wide_checks (
     fetch_now = '0;
     port_valid[cycles % HISTORY] = (raw_tvalid === 1'b1);
     port_data[cycles % HISTORY] = raw_tdata;
-    for (int k = 0; k < SRAMS; k++) if (enable_q[k] === 1'b1) enabled[k]++;
+    for (int k = 0; k < SRAMS; k++) if (enable_q[k] === 1'b1 && checks_on) enabled[k]++;
 
-    if (scan_en === 1'b0 && rst === 1'b0) begin
+    if (checks_on && rst === 1'b0) begin
       for (int k = 0; k < SRAMS; k++) begin
         int packet;
         int at;

@@ -223,8 +223,8 @@ CI runs the test command through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the 1.0 design, on the
 patched designs of ECO 1 and ECO 3, on the 1.25 GHz grade's design and on the three derivatives' designs, two
 levels at a time, with the low-power derivative's line buffer proof, bench patch check and SRAM clock
-assertions, and the wide-memory derivative's schedule check, unit testbench and bench assertions. For 1.0, the
-grade and the derivatives it then runs the flow through placement with its constraint, macro and supply checks,
+assertions, and the wide-memory derivative's schedule check, unit testbench and bench assertions. It then runs
+every level's four-state run and `make test-fourstate`. For 1.0, the grade and the derivatives it then runs the flow through placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs)
 and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
 clean clone it took 20 min 42 s on the release 4.0 record commit 66c462b (run ci19) and 23 min 22 s on commit
@@ -257,11 +257,12 @@ wide-power-targets`). The checks come first,
 since the sign-offs' fault checks patch the sources in place. `make signoff SIGNOFF_ARGS=--record` also
 renews runs/signoff.csv. `make ir-estimate` estimates the static drop on the placed design (`make wide-ir-estimate` on
 the derivative's routed block), `make wide-hold-classes` counts the derivative's hold buffers by class, and
-`make fourstate` runs the four-state simulation after reset. `make test-check-spares`, `make
+`make fourstate` runs the four-state simulation after reset, with three scan shifts in mid-frame, each followed
+by a reset and the stream again (`make fourstate-levels` on every level). `make test-fourstate`, `make test-check-spares`, `make
 test-check-spares-eco3`, `make test-eco2-check-flow`, `make test-compact-channels`, `make
 test-compact-spare-reach`, `make test-compact-pins`, `make test-lp-sram-clocks`, `make test-lp-proof`, `make
 test-lp-bench-patch`, `make test-lp-clock-checks`, `make test-lp-power-tables` and `make test-lp-power-targets`
-show the spare checks, the flow check, the channel check, the spare reach, the pin table, the SRAM clock
+show the four-state run, the spare checks, the flow check, the channel check, the spare reach, the pin table, the SRAM clock
 check, the line buffer proof, the bench patch check, the SRAM clock assertions, the power tables and the
 power targets failing on bad inputs. For the wide-memory derivative `make test-wide-schedule`, `make
 test-wide-unit-bench`, `make test-wide-assertions`, `make test-wide-scan-shift`, `make test-wide-check-clock`,
