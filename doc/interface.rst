@@ -92,7 +92,8 @@ bits   field          meaning
 11:0   amplitude      amplitude of the coarse peak, unsigned
 18:12  peak bin       bin of the coarse peak (0 to 95; 96 to 127 are taken as given)
 19     start of line  the pixel is in column 0
-20     start of frame the pixel is pixel (0, 0) of a new frame; implies start of line
+20     start of frame the pixel is pixel (0, 0) of a new frame; taken as start of line
+                      whatever bit 19 holds
 35:21  reserved       ignored
 ====== ============== ==================================================================
 
@@ -109,7 +110,7 @@ packet          header the 32 words
 =============== ====== ================================================================
 pixel           1      the 96 bins of one pixel's histogram
 configuration   2      configuration words 0 to 31
-flush           3      ignored
+flush           3      ignored, as is the header's payload
 =============== ====== ================================================================
 
 Pixels arrive in raster order, line by line. The line width W is set by configuration and is between
@@ -156,7 +157,7 @@ At every start of frame that the block takes (see Stream states), the frame's se
 
 A configuration packet that arrives after a start of frame therefore takes effect at the next start of
 frame. Every window is filtered and converted to depth with the settings of its center pixel's frame, also
-when it completes during the next frame.
+when it completes during the next frame or after restarts.
 
 Windows
 -------
@@ -280,7 +281,8 @@ bits   field            meaning
 15:0   depth            depth of the strongest peak, mm; 0 for no return
 26:16  position         p, the strongest peak's position in 1/16 bin; 2047 for no return
 33:27  second peak      bin of the second peak; 127 if there are fewer than two maxima
-34     framing error    the window's data was cut by a framing error (see Errors)
+34     framing error    a framing error was seen 1 to 33 cycles after the window's
+                        completing header (see Errors)
 35     missing prior    the temporal tap was missing for some or all of the window
 ====== ================ =================================================================
 
@@ -364,8 +366,9 @@ once.
 
 The window completed by the most recent pixel or flush header carries the framing-error flag if the error
 is seen 1 to 33 cycles after that header and the window is sent. This marks a window whose own packet was
-cut (errors 1, 2 and 4) and the last window sent before the block stopped on a header that directly
-followed it (errors 5 to 8). When a packet is cut at bin word k, the window that it completes is sent with
+cut (errors 1, 2 and 4), the last window sent before the block stopped on a header that directly
+followed it (errors 5 to 8), and a window whose packet was followed directly by a stray word or bad tag
+(errors 3 and 4 in cycle 33). When a packet is cut at bin word k, the window that it completes is sent with
 bin words k to 31 all zero, as if every tap's counts were zero from word k on, and its closing word is
 computed from the words sent. A configuration packet that is cut leaves the pending bank invalid.
 
@@ -407,4 +410,5 @@ stage's depth and position, have no reset.
 * After reset the block is waiting, with the reset configuration, and sends nothing until a configuration
   echo or the first window of a new stream.
 
-A reset in mid-traffic or mid-output cuts whatever is in flight without a flag.
+A reset in mid-traffic or mid-output cuts whatever is in flight without a flag. A low pulse on ``rst_n`` that
+no rising edge samples is ignored.

@@ -218,8 +218,9 @@ window register, and after a restart none comes for W + 1 packets, so a cut wind
 restart keeps its own settings.
 
 A frame has at least two lines. The bank of frame F is rewritten at the start of frame F + 2, which is at
-least 2W packets after the last window of frame F completed, long after that window has left the peak
-stage. A one-line frame would break this, and is not supported.
+least W packets after the last window of frame F completed, long after that window has left the peak
+stage. A one-line frame sent by the source would break this, and is not supported. Frames cut short by
+framing errors do not break it.
 
 The width is taken at the start-of-frame header by the input side (framing, slot offsets, window count).
 Because the window count and the slot offsets depend on the width, a width change needs W + 1 flush
