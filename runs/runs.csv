@@ -106,3 +106,7 @@ wp6,2026-12-21,sign-off's power check alone on wf6 with the sensor-rate workload
 ci18,2026-12-21,commit 91cd01b from a clean clone (CI with the tool layer's SRAM setting; 23 min 22 s; alone but for a document reading); every level placed as in ci17; the derivative at +48.9 ps,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_4_0.rst
 s18,2026-12-21,release 4.0: make signoff SIGNOFF_ARGS=--record in a clean checkout of c902cb8; eight levels SIGNOFF PASS in 230 min 16 s; the derivative bit for bit wf6 with the figures of ws3; 41.56 and 36.73 mW against the 45.0 and 40.0 mW ceilings,sign-off,29.7,0.0,8.7,0,0,6428.5,38078,60.92,560.6,release_4_0.rst
 ci19,2026-12-21,record commit 66c462b from a clean clone (CI; 20 min 42 s alone); every level placed as in ci18,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,release_4_0.rst
+fs1,2026-12-22,four-state run with three mid-frame scan shifts and resets on every level's RTL: at 4317a73 604 lane assertion failures on each (and checker count errors on 3.1 and 4.0; 27 and 27 accumulate failures on 4.0); at beeaa79 all pass with 4691 cycles and 1930 words equal to the first run,simulation,,,,,,,,,,scan_assertions.rst
+ci20,2026-12-22,commit 6faa15d from a clean clone (CI; 23 min 47 s beside s19); every level placed as in ci19,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,scan_assertions.rst
+s19,2026-12-22,make signoff SIGNOFF_ARGS=--record in a clean checkout of beeaa79; all project checks passed and the first seven levels SIGNOFF PASS; machine shut down during the wide-memory derivative's sign-off (no verdict on it and no power checks),sign-off,,,,,,,,,,scan_assertions.rst
+s20,2026-12-22,make signoff SIGNOFF_ARGS=--record in a clean checkout of 6faa15d on a second machine; eight levels SIGNOFF PASS in 163 min with s18's summary lines; 41.56 and 36.73 mW; reports lost with the machine,sign-off,29.7,0.0,8.7,0,0,6428.5,38078,60.92,560.6,scan_assertions.rst

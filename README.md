@@ -31,7 +31,11 @@ smaller outline, with the spares of 1.2 placed again and unused. Release 3.1 is 
 RTL of 3.0 with a clock gate on each SRAM, laid out again in 3.0's outline and pins. Release 4.0 is the
 wide-memory derivative: the RTL of 3.1 with a new line buffer of eight 256 x 256 SRAMs, frozen at 0ef276f,
 synthesized and laid out in an outline of its own, 272.16 x 181.44 um (49,381 um2, 42 steps of the compact
-derivative's grid), with the spares of 1.2 placed again in ten islands and unused.
+derivative's grid), with the spares of 1.2 placed again in ten islands and unused. Since these releases the
+RTL of every level has changed in simulation code only (commit beeaa79): its assertions, behind `` `ifndef
+SYNTHESIS ``, and the derivatives' bench checkers judge nothing while `scan_en` is 1 or from a shift until a
+reset has acted. Every level's synthesis gives the netlist of before byte for byte, so no ECO or new layout
+was needed, and run s20 signed off all eight levels again (runs/scan_assertions.rst).
 
 The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
 9693faf (runs/release_1_3.rst). Those of 2.0 come from run s15, the same command in a clean checkout of commit
@@ -112,6 +116,13 @@ buffer proof, bench patch and SRAM clock assertions, the wide-memory derivative'
 unit testbench, bench assertions, pin order and stack crossings, and the hand-off views with their read-back
 checks and the proof of the final netlist. After the sign-offs, the power of 3.1 and 4.0 on both runs met
 their targets. signoff/pending is empty.
+
+Since release 4.0, commit beeaa79 changed simulation code only: the RTL's assertions and the derivatives'
+bench checkers judge nothing while `scan_en` is 1 or from a shift until a reset has acted, and the four-state
+run shifts three times in mid-frame and checks that the block repeats its first run after each reset (run
+fs1, runs/scan_assertions.rst). Every level's synthesis gives the netlist of before byte for byte. Run s20,
+the same command in a clean checkout of commit 6faa15d, rebuilt and signed off all eight levels in 163 min
+with the summary lines above and met both power targets with s18's figures.
 
 The wide-memory derivative's layout in s18 is bit for bit wf6, whose closure items are in runs/release_4_0.rst:
 the crossings of the SRAM stacks and a regrouped accumulate array (tried, not taken), the hold buffers by
@@ -227,7 +238,8 @@ assertions, and the wide-memory derivative's schedule check, unit testbench and 
 every level's four-state run and `make test-fourstate`. For 1.0, the grade and the derivatives it then runs the flow through placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs)
 and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
-clean clone it took 20 min 42 s on the release 4.0 record commit 66c462b (run ci19) and 23 min 22 s on commit
+clean clone it took 23 min 47 s on commit 6faa15d (run ci20, beside a sign-off run), 20 min 42 s on the
+release 4.0 record commit 66c462b (run ci19) and 23 min 22 s on commit
 91cd01b (run ci18), with the tool layer's SRAM setting, every level placed at the figure of ci17; it took 20
 min 53 s on commit 3df746f (run ci17) and 23 min 37 s on commit 6b91500 (run ci16), each alone. By the log's
 timestamps of ci16 the seven benches took about 6 minutes and the five flows with their checks the rest, the
