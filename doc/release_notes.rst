@@ -25,7 +25,7 @@ which checks the free space first, rebuilds 1.0 to 3.1, builds the wide-memory d
 the project's checks and views of all eight levels, signs off all eight in one run, and then measures
 releases 3.0, 3.1 and 4.0 on the sensor-rate run and checks the power targets of 3.1 and 4.0). The commits
 after c902cb8 change simulation code, tests and documents only: every level's synthesis gives the netlist of
-c902cb8 byte for byte, and run s20 at commit 6faa15d signed off all eight levels again.
+c902cb8 byte for byte, and runs s20 and s21 at commit 6faa15d signed off all eight levels again.
 
 Inanga-HDN 4.0 is the wide-memory derivative: release 3.1's function, cycle for cycle, with its ports, clock,
 budgets and SRAM clock gating, and the line buffer in eight 256 x 256 SRAMs in place of nine 2048 x 39. The

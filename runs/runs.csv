@@ -110,3 +110,5 @@ fs1,2026-12-22,four-state run with three mid-frame scan shifts and resets on eve
 ci20,2026-12-22,commit 6faa15d from a clean clone (CI; 23 min 47 s beside s19); every level placed as in ci19,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,scan_assertions.rst
 s19,2026-12-22,make signoff SIGNOFF_ARGS=--record in a clean checkout of beeaa79; all project checks passed and the first seven levels SIGNOFF PASS; machine shut down during the wide-memory derivative's sign-off (no verdict on it and no power checks),sign-off,,,,,,,,,,scan_assertions.rst
 s20,2026-12-22,make signoff SIGNOFF_ARGS=--record in a clean checkout of 6faa15d on a second machine; eight levels SIGNOFF PASS in 163 min with s18's summary lines; 41.56 and 36.73 mW; reports lost with the machine,sign-off,29.7,0.0,8.7,0,0,6428.5,38078,60.92,560.6,scan_assertions.rst
+s21,2026-12-22,make signoff SIGNOFF_ARGS=--record in a clean checkout of 6faa15d; eight levels SIGNOFF PASS in 163 min 15 s with s18's summary lines and figures; runs/signoff.csv unchanged; routed pictures equal to the releases'; 41.56 and 36.73 mW,sign-off,29.7,0.0,8.7,0,0,6428.5,38078,60.92,560.6,scan_assertions.rst
+ci21,2026-12-22,commit afe5129 from a clean clone (CI; 21 min 42 s beside s21); every level placed as in ci20,5_place,54.8,0.0,,,,4403.7,26779,46.07,529.7,scan_assertions.rst

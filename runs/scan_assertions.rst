@@ -1,5 +1,5 @@
-Assertions during and after scan shift (runs fs1, s19, s20 and s21)
-===================================================================
+Assertions during and after scan shift (runs fs1, s19 to s21, ci20 and ci21)
+============================================================================
 
 A report against release 1.3 showed the lane's weight assertion failing in RTL simulation a few cycles into
 a scan shift made in mid-frame: ``assert (weight_q <= 9'd256)`` in ``hdn_lane`` fired in several lanes at
@@ -86,3 +86,46 @@ with exit status 0. Every project check passed, the eight summary lines were tho
 word for word, and the power targets passed with s18's figures (41.56 mW sustained and 36.73 mW at sensor
 rate, against 45.0 and 40.0 mW). That machine was replaced before its reports were copied, so s20 leaves no
 excerpts beyond these figures and was not checked for a change to runs/signoff.csv.
+
+Run s21 repeated s20 on this machine, at commit 6faa15d in a clean checkout, alone but for CI run ci21 in
+its first 22 minutes. It took 163 min 15 s, ended with exit status 0, and left runs/signoff.csv as it was
+(``git status`` clean after ``--record``). Its first step and the eight summary lines::
+
+    check-space: 119 GB free under build/flow, at least 90 GB needed
+    SIGNOFF PASS inanga_hdn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS inanga_hdn_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The wide-memory derivative's sign-off figures, those of s18::
+
+    PASS  slack        36 of 36 items passed, 100 s
+    PASS  ir           2 of 2 items passed, 375 s
+    PASS  clocks       10 of 10 items passed, 417 s
+    figures: ... cell_area_um2=6428.5 wire_length_um=5.2274e+05 power_mw=41.559 period_ns=0.94118
+             setup_slack_ns=0.029661 hold_slack_ns=0.008718 timed_endpoints=37778
+
+The project's checks of the low-power and wide-memory derivatives, and the power targets::
+
+    CLOCK CHECKS PASS: 13 runs
+    WIDE CHECKS PASS: 17 checks
+    PASS sensor-rate run: total 50.24 mW against 62.29 mW, 19.3% lower (at least 10%)
+    PASS sustained run: total 60.89 mW against 65.38 mW (not above)
+    POWER TARGETS PASS
+    PASS sustained run: 41.56 mW, at most 45.0 mW (release_3.1: 60.89 mW)
+    PASS sensor-rate run: 36.73 mW, at most 40.0 mW (release_3.1: 50.24 mW)
+    POWER TARGETS PASS
+
+The routed-block pictures that the flow draws of 1.0, 1.3, 2.0, 3.0, 3.1 and 4.0 in s21 equal byte for byte
+those committed with their releases (runs/pictures/s9_routed.png, s14_routed.png, s15_routed.png,
+s16_compact_routed.png, s17_lp_routed.png and wf6_wide_routed.png, by ``cmp``), so no new picture is added.
+
+CI run ci21, ``.ci/run`` with an empty HOME in a clean clone of commit afe5129, passed in 21 min 42 s beside
+s21. Its four-state runs each read::
+
+    four-state run: 3 shifts of 1000 edges in all, 4691 cycles and 1930 output words compared with the first run, 0 differ
+    FOURSTATE PASS

@@ -35,7 +35,7 @@ derivative's grid), with the spares of 1.2 placed again in ten islands and unuse
 RTL of every level has changed in simulation code only (commit beeaa79): its assertions, behind `` `ifndef
 SYNTHESIS ``, and the derivatives' bench checkers judge nothing while `scan_en` is 1 or from a shift until a
 reset has acted. Every level's synthesis gives the netlist of before byte for byte, so no ECO or new layout
-was needed, and run s20 signed off all eight levels again (runs/scan_assertions.rst).
+was needed, and runs s20 and s21 signed off all eight levels again (runs/scan_assertions.rst).
 
 The figures of 1.3 come from run s14, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
 9693faf (runs/release_1_3.rst). Those of 2.0 come from run s15, the same command in a clean checkout of commit
@@ -122,7 +122,9 @@ bench checkers judge nothing while `scan_en` is 1 or from a shift until a reset 
 run shifts three times in mid-frame and checks that the block repeats its first run after each reset (run
 fs1, runs/scan_assertions.rst). Every level's synthesis gives the netlist of before byte for byte. Run s20,
 the same command in a clean checkout of commit 6faa15d, rebuilt and signed off all eight levels in 163 min
-with the summary lines above and met both power targets with s18's figures.
+with the summary lines above and met both power targets with s18's figures. Run s21 repeated it on another
+machine in 163 min with the same result, left runs/signoff.csv unchanged, and drew routed-block pictures equal
+byte for byte to those of the releases.
 
 The wide-memory derivative's layout in s18 is bit for bit wf6, whose closure items are in runs/release_4_0.rst:
 the crossings of the SRAM stacks and a regrouped accumulate array (tried, not taken), the hold buffers by
@@ -238,7 +240,8 @@ assertions, and the wide-memory derivative's schedule check, unit testbench and 
 every level's four-state run and `make test-fourstate`. For 1.0, the grade and the derivatives it then runs the flow through placement with its constraint, macro and supply checks,
 the equivalence of the placed netlist with the RTL, the floorplan check (for 1.0 shown failing on bad inputs)
 and early sign-off of the placed DEF, and for the derivatives the channel rows against the supply straps. In a
-clean clone it took 23 min 47 s on commit 6faa15d (run ci20, beside a sign-off run), 20 min 42 s on the
+clean clone it took 21 min 42 s on commit afe5129 (run ci21) and 23 min 47 s on commit 6faa15d (run ci20),
+each beside a sign-off run, 20 min 42 s on the
 release 4.0 record commit 66c462b (run ci19) and 23 min 22 s on commit
 91cd01b (run ci18), with the tool layer's SRAM setting, every level placed at the figure of ci17; it took 20
 min 53 s on commit 3df746f (run ci17) and 23 min 37 s on commit 6b91500 (run ci16), each alone. By the log's
